@@ -40,7 +40,31 @@ if {[file exists $spef]} {
 # Write the LEF once, with M1 to M6 obstructed and the M6 supply pins
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/wcc_slice.lef
-  puts "abstract: wrote $views/wcc_slice.lef"
+  # Obstruct each layer over the whole outline, so that the LEF depends on the outline and pins alone
+  # write_abstract_lef obstructs each layer over the bounding box of its shapes, which moves with the cells and wires
+  # at the edge: slice run 11's repair round moved the implant layers' boxes by up to 0.18 um from run 10's, and the
+  # top, laid out on the older LEF, then failed sign-off's macros check. Every box covered 99.4% of the outline
+  # or more, and the pins lie on the north edge inside the boxes already, so the whole outline blocks the top's
+  # cells and wires where they were blocked before, bar a strip of 0.4 um or less at the edges.
+  set lef_file [open $views/wcc_slice.lef]
+  set lef [read $lef_file]
+  close $lef_file
+  if {![regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $lef -> width height]} {
+    error "abstract: no SIZE in $views/wcc_slice.lef"
+  }
+  if {![regexp -indices {\n\s*OBS\s*\n.*?\n\s*END\s*\n} $lef span]} {
+    error "abstract: no OBS section in $views/wcc_slice.lef"
+  }
+  set obs [string range $lef {*}$span]
+  set boxes [regsub -all {RECT\s+\S+\s+\S+\s+\S+\s+\S+\s*;} $obs "RECT  0 0 $width $height ;" obs]
+  if {$boxes != [regexp -all {LAYER\s} $obs]} {
+    error "abstract: $boxes obstruction boxes on [regexp -all {LAYER\s} $obs] layers, one a layer expected"
+  }
+  set lef [string replace $lef {*}$span $obs]
+  set lef_file [open $views/wcc_slice.lef w]
+  puts -nonewline $lef_file $lef
+  close $lef_file
+  puts "abstract: wrote $views/wcc_slice.lef, $boxes layers obstructed over 0 0 $width $height"
 }
 write_timing_model -library_name wcc_slice_$corner -cell_name wcc_slice $views/wcc_slice_$corner.lib
 puts "abstract: wrote $views/wcc_slice_$corner.lib"
