@@ -52,11 +52,15 @@ TOP_FINISH = $(if $(TOP_DO),do-finish do-gds,finish)
 
 top-route:
 	$(TOP_ORFS) $(TOP_ROUTE)
+	$(MAKE) --no-print-directory top-eco
 	$(TOP_ORFS) $(TOP_FINISH)
 
-# Timing ECO on the routed, filled database (flow/eco.mk), not yet part of top-route, as on the slice
+# Timing ECO on the routed, filled database (flow/eco.mk), the last step before the final report
+# Top run 13 went to the final report without it and kept the hold misses that the tree step's repair left at its
+# buffer share (-81.4 ps at FF, extracted) and 84 slew misses at SS. Hold repair here may take a third of the
+# instances in buffers.
 top-eco:
-	$(call eco_round,$(TOP_RESULTS),$(TOP_ORFS),$(TOP_WORK)/logs/asap7/wcc_top/base/5_4_eco.log)
+	$(call eco_round,$(TOP_RESULTS),$(TOP_ORFS) ECO_MAX_BUFFER_PERCENT=33,$(TOP_WORK)/logs/asap7/wcc_top/base/5_4_eco.log)
 
 top-check: top-place
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_CONFIG=$(TOP_CONFIG) \

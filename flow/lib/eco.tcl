@@ -10,7 +10,7 @@
 #      routes those nets again, route every signal net along the guides, fill and connect the supplies;
 #   5. extract again and report the timing that the round reached.
 # ECO_HOLD_MARGIN is the hold margin in ps (default: HOLD_SLACK_MARGIN), ECO_HOLD_PASSES bounds hold repair (default
-# 100 passes), and ECO_SETUP = 0 skips setup repair.
+# 100 passes), ECO_MAX_BUFFER_PERCENT its buffer share (default 20), and ECO_SETUP = 0 skips setup repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
@@ -136,7 +136,12 @@ if {$eco_setup} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
 # Hold repair is bounded: on the routed slice it spent 700 passes, one buffer each, on a single scan input
-repair_timing -hold -hold_margin $hold_margin -max_passes $hold_passes -verbose
+# A repair that stops at its buffer share (RSZ-0060) keeps its buffers, and the chains below take what is left.
+set buffer_percent [expr {[info exists ::env(ECO_MAX_BUFFER_PERCENT)] ? $::env(ECO_MAX_BUFFER_PERCENT) : 20}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_passes $hold_passes \
+    -max_buffer_percent $buffer_percent -verbose} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 
 # Hold chains for what repair left
 # For each endpoint still under the margin at a corner, buffers go in front of that pin alone until its slack clears

@@ -187,6 +187,11 @@ foreach inst [wcc::instances_of ICG*] {
   incr gates
 }
 # The names go over as one string, because the tree builder splits them at spaces and a list would escape brackets
+# Leaf clusters are held to 12 registers within 16 um. With the tree builder's own bounds, top run 13's routed leaf
+# nets spanned up to 83 um on M2 and M3: 78 register clock pins slewed over 70 ps at SS (141 ps at the worst,
+# bist_fail_q[45]), sign-off read 118 ps at TT against 60 ps, and the routed registers arrived 37 ps later on average
+# than the tree step's estimate (66 ps under the collector hops' gates), which the balance cannot see.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "] \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 16 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L]
 puts "Clock plan: [llength $tree_nets] nets for the tree builder, $gates of them behind clock gates"

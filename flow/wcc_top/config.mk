@@ -46,6 +46,7 @@ export SYNTH_REPEATABLE_BUILD = 1
 # Flat synthesis names only the registers, and the logic between fenced registers would be kept out of the fence.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(WCC_TOP_FLOW)/keep_reset_copies.tcl
 
 # Timing corners, with the slices' views in both
 export CORNERS = slow fast

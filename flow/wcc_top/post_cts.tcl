@@ -207,10 +207,12 @@ read_sdc $::env(WCC_SDC_DIR)/flow.sdc
 # A register whose launched paths are short of time is left early, as useful skew, but never earlier than the
 # slices' earliest flops, so that the spread over both levels stays that of the slice.
 set db [ord::get_db]
+# The last buffer drives the leaf net that the tree builder sized for its own buffer: in top run 13 a BUFx4 on
+# nine registers over 83 um slewed 99 ps at its output and 141 ps at the far register (SS, extracted).
 set chain_master [dict create \
   chain [$db findMaster BUFx4_ASAP7_75t_L] \
-  narrow [$db findMaster BUFx4_ASAP7_75t_L] \
-  wide [$db findMaster BUFx8_ASAP7_75t_L]]
+  narrow [$db findMaster BUFx8_ASAP7_75t_L] \
+  wide [$db findMaster BUFx12f_ASAP7_75t_L]]
 set chain_count 0
 set step 24.0
 set skew_margin 10.0
