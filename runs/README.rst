@@ -63,6 +63,7 @@ Run    Netlist                      Stage            WNS (ps)  TNS (ps)    Hold 
 11     routed on final slice views  6 extracted      -162.9    -18,149.5   -61.1  0                      0    n/a          top_11_routed.rst
 12     repair on global routes      6 extracted      -83.4     -6,584.7    -48.0  0                      0    n/a          top_12_routed.rst
 13     SLVT slice trunk, M7/M8      6 extracted      -60.8     -1,857.5    -81.4  0                      0    n/a          top_13_routed.rst
+14     leaf clusters, ECO round     6 extracted      -32.9     -457.7      -4.3   0                      0    n/a          top_14_routed.rst
 =====  ===========================  ===============  ========  ==========  =====  =====================  ===  ===========  ==========================
 
 Top area is the standard cells alone: in a logic strip of 800 x 43 um above eight slices for runs 01 and 02, and in
@@ -72,7 +73,7 @@ slice view's clock pin puts every path across a slice pin 800 ps off. From run 0
 the same die, with channels of 10.368 um and ends of 80 um. Run 08 keeps the synthesis of run 07 and gives the
 static test inputs ten cycles in the flow constraints. Run 10 is read on its routed database with extracted
 parasitics and the routed slice's views (hold at FF from ``signoff``), and the router's DRC count; so are runs 11
-to 13.
+to 13. Run 14 is read after its repair round, with hold at FF from the round's own extraction.
 
 Synthesis and CI
 ----------------

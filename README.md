@@ -17,23 +17,23 @@ described in [doc/test.rst](doc/test.rst).
 
 The design is not signed off. Both levels are synthesized at full size, placed, clocked, routed with no router
 violations and streamed to GDS: slice run 11 (RTL of a8142f3, flow of 0baa57e; the RTL differs from the frozen RTL
-of c46334d in comments only) and top run 13 (same RTL, flow of 0baa57e), laid out on the views of the routed slice.
-`signoff` has judged each level whole, in all four modes at the slow, typical and fast corners (sign-off run 04,
-runs/signoff_04.rst). The slice's verdict is `SIGNOFF FAIL` with 24 checks passing: its rtl check, which passed on
-slice run 10 with the same synthesized netlist, fails on run 11 (equiv passes; cause not found), and slack (-61.2 ps
-at SS) and electrical are open. The top's verdict is `SIGNOFF FAIL` with 23 checks passing: its macros check fails
-because the layout keeps the LEF of slice run 10, which the top's floorplan and placement read and whose implant-
-layer obstructions differ from run 11's, and the RTL match, slack, clock slew, electrical and levels are open; the
-static IR drop now passes at 1.40%. Every open item stands in [signoff/pending](signoff/pending) with its figure and
-cause; the slice's rtl row was added after its run.
+of c46334d in comments only) and top run 14 (same RTL, flow of ea27482 without its reset-copy hook), laid out on the
+views of the routed slice. The slice's latest whole sign-off run (run 05, with the pending rows of ea27482) reads
+`SIGNOFF OPEN`: 24 checks pass, and rtl, slack (-61.2 ps at SS) and electrical are open. Its rtl check fails on run
+11's netlist though it passes on run 10's, which holds the same logic up to buffers and swapped inputs of symmetric
+gates (`scripts/netlist_compare.py`), so the row starts with `tool:`; the check also passes on a synthesized slice
+that keeps each SRAM bank's request registers, which synthesis now merges, and the next slice run keeps them. The
+top was last judged whole in sign-off run 04 (top run 13, `SIGNOFF FAIL`). On top run 14, `signoff --only
+macros,slack,clocks,electrical` passes macros and reads setup -32.9 ps at SS, hold -17.0 ps at SS and -10.6 ps at FF,
+8 slew misses, 109.1 ps of clock slew at TT on 47 pins and 52.9 ps of port skew at five registers
+(runs/top_14_routed.rst). Every open item stands in [signoff/pending](signoff/pending) with its figure and cause.
 
-Slice run 11 routes the slice's clock trunk at twice the spacing, and top run 13 builds the top's trunk to the
-slices in SLVT and doubles the density of its M7 and M8 straps. The slice's registers now arrive 307.9 to 372.8 ps
-after its pin (run 10: 360 to 448 ps), the slice pins 213.3 to 237.9 ps after the port (229.3 to 254.5 ps), and the
-top's static drop reads 1.40% (2.05%). Flat timing now meets every path across the boundary at both corners (top to
-slice +2.1 ps, was -48.4 ps), but fails inside the levels; the clock tree across both levels puts the latest sink at
-644.1 ps (limit 600 ps, was 703.1 ps), a top register under a collector hop's gate, and spreads over 143.9 ps at SS
-and 104.5 ps at FF (limit 100 ps), because the slice's own tree still takes 308 to 373 ps against its 280 ps.
+Top run 14 builds the top's leaf clock nets from smaller clusters and runs a repair round after detailed routing,
+which took routed hold at FF from -47.6 to -4.3 ps. Its slice pins arrive 203.4 to 228.6 ps after the port, but the
+top's registers arrive 522.0 to 683.5 ps after it (run 13: 515.2 to 644.1 ps), later than the tree step estimates,
+and the slice's own tree still takes 308 to 373 ps against its 280 ps. The top's synthesis merged the reset
+pipeline's 14 flops into 4, against the specification; ea27482 keeps them, and with them kept the rtl check passes on
+the synthesized top.
 
 The RTL is frozen at c46334d (specification, section RTL freeze). After the freeze an RTL change needs a reason from
 a report, a review finding or a failing test.
