@@ -64,6 +64,7 @@ Run    Netlist                      Stage            WNS (ps)  TNS (ps)    Hold 
 12     repair on global routes      6 extracted      -83.4     -6,584.7    -48.0  0                      0    n/a          top_12_routed.rst
 13     SLVT slice trunk, M7/M8      6 extracted      -60.8     -1,857.5    -81.4  0                      0    n/a          top_13_routed.rst
 14     leaf clusters, ECO round     6 extracted      -32.9     -457.7      -4.3   0                      0    n/a          top_14_routed.rst
+15     reset copies kept            6 extracted      -29.8     -805.7      -5.9   0                      0    n/a          top_15_routed.rst
 =====  ===========================  ===============  ========  ==========  =====  =====================  ===  ===========  ==========================
 
 Top area is the standard cells alone: in a logic strip of 800 x 43 um above eight slices for runs 01 and 02, and in
@@ -73,7 +74,7 @@ slice view's clock pin puts every path across a slice pin 800 ps off. From run 0
 the same die, with channels of 10.368 um and ends of 80 um. Run 08 keeps the synthesis of run 07 and gives the
 static test inputs ten cycles in the flow constraints. Run 10 is read on its routed database with extracted
 parasitics and the routed slice's views (hold at FF from ``signoff``), and the router's DRC count; so are runs 11
-to 13. Run 14 is read after its repair round, with hold at FF from the round's own extraction.
+to 13. Runs 14 and 15 are read after their repair rounds, with hold at FF from the round's own extraction.
 
 Synthesis and CI
 ----------------
@@ -146,6 +147,12 @@ Run                                                    Result                   
                                                        macros, an older slice LEF in the layout; IR
                                                        drop passes at 1.40%)
 ``make checks``, slice run 11 and top run 13           scan, chains, SLVT, MBIST and four-state reset       top_13_routed.rst
+                                                       pass; flat timing (inside the levels) and the
+                                                       clock tree fail
+``signoff`` whole, slice run 11 and top run 15         slice OPEN (24 pass; rtl with a ``tool:`` row,      signoff_05.rst
+                                                       slack and electrical open); top: macros and rtl
+                                                       pass, slack, clocks, electrical open
+``make checks``, slice run 11 and top run 15           scan, chains, SLVT, MBIST and four-state reset       top_15_routed.rst
                                                        pass; flat timing (inside the levels) and the
                                                        clock tree fail
 =====================================================  ==================================================  ==================
