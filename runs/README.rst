@@ -107,6 +107,9 @@ CI, ``bash .ci/run`` (55c9948)             every step passed, 27 minutes (1,647 
                                            bare environment
 CI, ``bash .ci/run`` (917820c)             every step passed, 27 minutes (1,636 s), clean  this table
                                            clone, empty HOME, bare environment
+CI, ``bash .ci/run`` (ea27482)             every step passed, 34 minutes beside the top's  this table
+                                           runs, clean clone, empty HOME, bare
+                                           environment
 Repair round on slice run 09 (a8abf56)     setup -144.5 to -85.4 ps at SS, hold at FF      slice_09_eco.rst
                                            -16.5 to +3.3 ps, 0 router violations
 Top repair on run 11's global routes       setup -145.7 to -40.1 ps, slew and capacitance  top_12_routed.rst
@@ -150,8 +153,8 @@ Run                                                    Result                   
                                                        pass; flat timing (inside the levels) and the
                                                        clock tree fail
 ``signoff`` whole, slice run 11 and top run 15         slice OPEN (24 pass; rtl with a ``tool:`` row,      signoff_05.rst
-                                                       slack and electrical open); top: macros and rtl
-                                                       pass, slack, clocks, electrical open
+                                                       slack and electrical open), top OPEN (25 pass;
+                                                       slack, clocks, electrical and levels open)
 ``make checks``, slice run 11 and top run 15           scan, chains, SLVT, MBIST and four-state reset       top_15_routed.rst
                                                        pass; flat timing (inside the levels) and the
                                                        clock tree fail

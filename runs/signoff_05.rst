@@ -25,8 +25,9 @@ Database: top run 15 (``6_final``, RTL of a8142f3, flow of ea27482), with the vi
 top's rtl row was removed before the run, after ``--only rtl`` on the same database passed in substance and failed
 only on the row itself.
 
-The whole run was still in drc when this record was first written; the table gives the checks that its log had
-reported by then, and the verdict is added once the run ends.
+Verdict: ``SIGNOFF OPEN wcc_top (not signed off): 25 passed; open: slack, clocks, electrical, levels``. The run
+took 79 minutes with eight cores, 70 of them in drc, beside the project's
+own checks.
 
 ===========  ======  =================================================================================
 Check        Result  Figure or cause
@@ -43,13 +44,15 @@ rtl          pass    2 of 25,467 compare points (``u_ingress0.port_ready``, ``u_
                      on 20,000 random cycles; sign-off runs 02 to 04 read 6,006 of 7,571 registers differing
 structure    pass
 crossings    pass
-placement    pass
+placement    pass    48,927 placed cells, 65.9% of the core
 macros       pass    the layout holds slice run 11's whole-outline LEF (it failed in run 04 on run 10's LEF)
 grid         pass
-routing      pass    0 router violations
+routing      pass    0 router violations, 985,457 um of signal wire
 antenna      n/a     the kit has no antenna rules
-power        pass    each slice counted at the 61.3 mW of its own run
-ir           pass    fed at 144 points a rail
+power        pass    392.5 mW on the workload at TT, each slice counted at the 61.3 mW of its own run
+ir           pass    1.40% (9.8 mV) against 2.0%, fed at 144 points a rail
+drc          pass    on the 665 windows that the command drew
+lvs          pass
 corners      pass
 parasitics   pass
 slack        open    setup -29.8 ps at SS (78 endpoints, ``g_stamp[0].block_q[24]`` into an in-flight queue
@@ -62,6 +65,8 @@ electrical   open    8 pins over the 320 ps slew limit at SS (worst 418.8 ps at 
 sdc          pass
 constrained  pass
 exceptions   pass
+levels       open    the slice's own whole run is OPEN, not PASS
+goals        pass
 ===========  ======  =================================================================================
 
 Against sign-off run 04 (top run 13), macros passes on the whole-outline LEF, rtl passes, setup at SS went from

@@ -80,3 +80,10 @@ What is left
   13), and the balance after the tree cannot see it. Smaller clusters cut the clock slew but added to that delay.
 * Clock slew at TT is over 60 ps on 26 pins under the collector hops' gates and the taps' free registers.
 * Setup at SS misses by 29.8 ps on 78 endpoints, most of them into the in-flight queue gates' enables.
+
+Sign-off
+--------
+
+``SIGNOFF OPEN``, 25 checks pass (``runs/signoff_05.rst``): macros and rtl pass, and slack (setup -29.8 ps at SS,
+hold -5.2 ps at worst), clocks (126.5 ps of clock slew at TT on 26 pins), electrical (8 slew pins at SS) and levels
+are open. The static drop reads 1.40% against 2.0%.
