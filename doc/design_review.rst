@@ -88,11 +88,11 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
        116 ps.
      - moderate
      - The slice gets 330 ps, and 90 ps are kept for skew and derate between the levels.
-     - flat timing across both levels (``make checks-flat-timing`` on slice run 11 and top run 13): run; every
-       path across the boundary meets at every corner and mode, top to slice with 2.1 ps to spare at SS and slice
-       to top with 69.5 ps (hold +7.4 ps at SS and +1.6 ps at FF), so the reserve holds; but the check as a
-       whole fails on paths inside the levels (setup -60.8 ps at SS, hold -75.7 ps at SS and -81.4 ps at FF), so
-       the finding is not yet shown met by a passing run
+     - flat timing across both levels (``make checks-flat-timing`` on slice run 11 and top run 15): run; every
+       path across the boundary meets at every corner and mode, top to slice with 31.2 ps to spare at SS and
+       slice to top with 63.7 ps (hold +26.9 ps at SS and +9.0 ps at FF), so the reserve holds; but the check as
+       a whole fails on paths inside the levels (setup -46.4 ps and hold -10.6 ps at SS), so the finding is not
+       yet shown met by a passing run
    * - 10
      - Over 64 blocks one lost cycle gives 969.2 against the minimum of 969.6, and counting from the first
        accepted granule gives about 960.
@@ -106,10 +106,10 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
      - moderate
      - 280 ps a side is the latest arrival at SS with the late derate, so no sink passes 560 ps. The mean target
        is about 250 ps a side.
-     - clock tree of both levels (``make checks-clock-tree`` on slice run 11 and top run 13): run, and not
-       met; slice pins arrive at 213.3 to 237.9 ps, inside their 280 ps, and the slice's own tree takes 307.9
-       to 372.8 ps, so the slices' flops arrive at 517.8 to 606.8 ps; the top's latest register is at 644.1 ps
-       at SS and the spread over both levels 143.9 ps (104.5 ps at FF)
+     - clock tree of both levels (``make checks-clock-tree`` on slice run 11 and top run 15): run, and not
+       met; slice pins arrive at 189.7 to 214.1 ps, inside their 280 ps, and the slice's own tree takes 307.9
+       to 372.8 ps, so the slices' flops arrive at 494.1 to 583.5 ps; the top's latest register is at 637.9 ps
+       at SS and the spread over both levels 161.4 ps (104.1 ps at FF)
    * - 12
      - Beat 17 of a block waits with ``eg_ready`` low when ``rst_n`` falls or ``tst_mbist_mode`` rises, and the
        receiver sees too many data beats before a header.

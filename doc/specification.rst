@@ -513,10 +513,10 @@ SRAM clock buffers hang one level up, on the quarter buffers, and are sized for 
 root and the trunk to the slice clock pins are SLVT, buffers ahead of the slice trunk's leaf buffers bring the slice
 clock pins together, and the top's registers are balanced to the slices' flops as the slice view gives them.
 
-Measured on slice run 11 and top run 13 (``make checks-clock-tree``), the slice clock pins arrive at 213.3 to
-237.9 ps, within their 280 ps, and the slices' flops at 517.8 to 606.8 ps, since the slice's own tree takes 307.9
-to 372.8 ps against its 280 ps. The top's latest registers reach 644.1 ps and the spread over both levels is
-143.9 ps at SS and 104.5 ps at FF: both limits are not yet met.
+Measured on slice run 11 and top run 15 (``make checks-clock-tree``), the slice clock pins arrive at 189.7 to
+214.1 ps, within their 280 ps, and the slices' flops at 494.1 to 583.5 ps, although the slice's own tree takes
+307.9 to 372.8 ps against its 280 ps. The top's latest registers, under the collector hops' clock gates, reach
+637.9 ps, and the spread over both levels is 161.4 ps at SS and 104.1 ps at FF: both limits are not yet met.
 
 Port budgets
 ------------

@@ -54,10 +54,10 @@ during placement and writes their order to ``scan_chains.txt`` in its results fo
 into a slice, so a slice chain is closed inside its slice and the top only wires its ends to the top pins.
 
 ===================  ======  ===========================  ==========================================
-Level                Chains  Top pins                     Flops a chain (slice run 11, top run 13)
+Level                Chains  Top pins                     Flops a chain (slice run 11, top run 15)
 ===================  ======  ===========================  ==========================================
 Slice ``s``          16      ``16*s`` to ``16*s + 15``    549 or 550
-Top's own logic      16      96 to 111                    470 to 475
+Top's own logic      16      96 to 111                    465 to 476
 ===================  ======  ===========================  ==========================================
 
 The slice splits its flops into 16 strips from west to east, and each chain runs down the west half of its strip
@@ -212,17 +212,17 @@ Check                                        Database                        Res
 ===========================================  ==============================  ============================================
 ``scripts/chain_report.tcl``, slice          slice run 11, routed            PASS, 16 chains, every one of 8,789 flops on
                                                                              exactly one chain
-``scripts/chain_report.tcl``, top            top run 13, routed              PASS, 112 chains, every one of the top's
-                                                                             7,595 flops on exactly one chain
+``scripts/chain_report.tcl``, top            top run 15, routed              PASS, 112 chains, every one of the top's
+                                                                             7,605 flops on exactly one chain
 ``scripts/scan_shift_sim.sh``, slice         slice run 11, routed            PASS, 16 chains, longest 550 flops
-``scripts/scan_shift_sim.sh``, top           top run 13 and slice run 11     PASS, 112 chains, longest 550 flops
+``scripts/scan_shift_sim.sh``, top           top run 15 and slice run 11     PASS, 112 chains, longest 550 flops
 ``scripts/mbist_netlist_sim.sh``, slice      slice run 11, routed            PASS, 9 SRAMs in 2,566 cycles
-``scripts/mbist_netlist_sim.sh``, top        top run 13 and slice run 11     PASS, 54 SRAMs in 2,570 cycles, result
+``scripts/mbist_netlist_sim.sh``, top        top run 15 and slice run 11     PASS, 54 SRAMs in 2,570 cycles, result
                                                                              bits shifted out and checked
 RTL bench ``+test=mbist``                    RTL at commit c46334d           PASS, 54 SRAMs in 2,570 cycles
 ===========================================  ==============================  ============================================
 
-The chains, the tables and the netlist figures come from the routed databases of slice run 11 and top run 13.
+The chains, the tables and the netlist figures come from the routed databases of slice run 11 and top run 15.
 Sign-off times the ``scan_shift`` mode with the trees built: hold in that mode is met at every corner in the slice
 (slice run 11, after the repair round) and misses by up to 50.7 ps at the top (top run 13, a top scan input into
 an in-flight slot register), the same misses as in the functional mode. The 10 ns settling of ``tst_scan_en`` rests on the multicycle paths of the
