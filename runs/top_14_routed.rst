@@ -15,6 +15,12 @@ the GDS hold the same slice. Against run 13 it has four changes:
 * ``top-route`` runs the repair round of ``flow/lib/eco.tcl`` on the routed database before the final report, with
   hold repair allowed a third of the instances in buffers, as ``slice-final`` does.
 
+.. image:: top_14_routed.png
+   :width: 600
+
+The picture shows the routed top: the six slices along the south, the strip's flops in blue, other logic in green,
+buffers in orange, taps and fill in grey (``scripts/slice_picture.tcl``, then ``scripts/svg_to_png.py``).
+
 Cause and fix
 -------------
 

@@ -47,9 +47,9 @@ rewritten with its figures after the run.
 | Slice count and size | about 224,000 cells, 6 to 8 slices | first synthesis: slice 41,968 and top 29,351 logic cells, so `NUM_SLICES` = 6 (54 SRAMs); now slice 36,374 cells, top 26,013 | runs/synth_01_slice_count.rst (915e93b), sign-off run 05 (slice run 11 at 0baa57e, top run 15 at ea27482) | decided |
 | Throughput | at least 969.6 granules per 1000 cycles | 969.7 | bench `+test=workload`, RTL of c46334d | met (RTL) |
 | MBIST | at most 30,000 cycles, pass per SRAM | 2,570 cycles, 54 of 54 pass (RTL); routed netlists: 9 of 9 in 2,566 cycles (slice), 54 of 54 in 2,570 cycles (top) | bench `+test=mbist` (c46334d); `make checks-mbist-*` on slice run 11 and top run 15 (ea27482) | met |
-| Bench | every run passes | 11 of 11 on RTL at both levels; gate-level: every run on both netlists of both levels from four starts | `signoff --only lock,design,bench` at 93b1dd0; gatesim in sign-off run 05 (slice run 11, top run 15) | met |
+| Bench | every run passes | 11 of 11 on RTL at both levels; gate-level: every run on both netlists of both levels from four starts | `signoff --only lock,design,bench` at 93b1dd0; gatesim in sign-off run 05 (slice run 11 at 0baa57e, top run 15 at ea27482) | met |
 | Coverage | 90% of lines and branches | 100% at both levels (top 852/852 lines, 346/346 branches; slice 492/492, 208/208) | `signoff --only coverage` at 93b1dd0 | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | top 26 of 30 and 20 of 20; slice 30 of 30 and 18 of 20; the four top survivors of run 03 looked at in runs/bench_03_mutants.rst | `signoff --only mutants` at 93b1dd0; sign-off run 05 (slice run 11, top run 15) | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | top 26 of 30 and 20 of 20; slice 30 of 30 and 18 of 20; the four top survivors of run 03 looked at in runs/bench_03_mutants.rst | `signoff --only mutants` at 93b1dd0; sign-off run 05 (slice run 11 at 0baa57e, top run 15 at ea27482) | met |
 | Slice placed setup at SS | WNS no worse than about -50 ps | -34.2 ps after repair, ideal clocks | slice run 09 (a8142f3), whose placement slice runs 10 and 11 carry on | met (placement) |
 | Top placed setup at SS | WNS no worse than about -50 ps | +0.6 ps after repair (-111.8 ps before it), ideal clocks, on the routed slice's views | top run 15 (ea27482) | met (placement) |
 | Slice outline and utilization | rectangle, pins north, 53% at start | 96.768 x 351 um, 53.1% at start, 60.0% routed | slice run 05 (c582c28), sign-off run 05 (slice run 11 at 0baa57e) | met |
@@ -57,14 +57,14 @@ rewritten with its figures after the run.
 | SLVT share | at most 25% of cells | 11.1% of 327,951 cells over six slices and the top (routed) | `make checks-vt` on slice run 11 and top run 15 (ea27482) | met |
 | Scan | every flop on a chain, at most 600 a chain, 16 a slice | slice 16 chains, longest 550, all 8,789 flops; top 16 chains, all 7,605 flops; shift simulation passes through all 112 chains of the routed netlists | `make checks-chains-*`, `checks-scan-*` on slice run 11 and top run 15 (ea27482) | met |
 | Four-state reset | no control output unknown after reset | 10 of 10 known over 699 cycles, on the RTL and on the routed netlists | `make checks-reset-rtl`, `checks-reset-netlist` on slice run 11 and top run 15 (ea27482) | met |
-| Port budgets | top as locked; slice 640 ps outside | SDC by mode at both levels; sign-off's sdc, constrained and exceptions checks pass at both levels | sign-off run 05 (slice run 11, top run 15) | met (constraints) |
+| Port budgets | top as locked; slice 640 ps outside | SDC by mode at both levels; sign-off's sdc, constrained and exceptions checks pass at both levels | sign-off run 05 (slice run 11 at 0baa57e, top run 15 at ea27482) | met (constraints) |
 | Insertion delay and skew | at most 600 ps, 100 ps across both levels, 280 ps a side | slice clk pins 189.7 to 214.1 ps; slices' own trees 307.9 to 372.8 ps; slice flops 494.1 to 583.5 ps; top flops 490.6 to 637.9 ps; latest sink 637.9 ps at SS (a collector hop register); spread over flops and SRAMs 161.4 ps (SS) and 104.1 ps (FF), flat with extracted parasitics | `make checks-clock-tree` on slice run 11 and top run 15 (ea27482) | open |
-| Setup and hold, every mode, SS and FF, extracted | no negative slack | slice: setup -61.2 ps (SS), met at TT and FF, hold met at every corner; top: setup -29.8 ps (SS, 78 endpoints), hold -4.1 ps (SS), -5.2 ps (TT) and -3.0 ps (FF) on one or two endpoints | sign-off run 05 (slice run 11, top run 15) | open |
+| Setup and hold, every mode, SS and FF, extracted | no negative slack | slice: setup -61.2 ps (SS), met at TT and FF, hold met at every corner; top: setup -29.8 ps (SS, 78 endpoints), hold -4.1 ps (SS), -5.2 ps (TT) and -3.0 ps (FF) on one or two endpoints | sign-off run 05 (slice run 11 at 0baa57e, top run 15 at ea27482) | open |
 | Flat timing across both levels | meets | setup -46.4 ps at SS, hold -10.6 ps at SS and +4.3 ps at FF, all inside the levels; across the boundary top to slice +31.2 ps, slice to top +63.7 ps (setup, SS), hold +96.4 and +26.9 ps at SS, +20.2 and +9.0 ps at FF | `make checks-flat-timing` on slice run 11 and top run 15 (ea27482) | open (the reserve holds across the boundary) |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.81% (5.6 mV, fed at its M6 pins); top 1.40% (9.8 mV, fed at 144 M8 points a rail, 50 um apart; 2.05% in top run 12) | sign-off run 05 (slice run 11, top run 15) | met |
-| Routing, DRC, LVS, antennas, macro views | clean; the layout holds the macro views it was made with | both levels: 0 router violations; signoff routing and LVS (metal traced to pins, the kit has no LVS deck) pass; DRC passes on the windows the command draws (72 at the slice, 665 at the top); the kit has no antenna rules; macros passes at both levels, the top on the slice's whole-outline LEF | sign-off run 05 (slice run 11, top run 15) | met |
-| Gate-level bench and netlist against RTL | bench passes on the netlists; final netlist matches the RTL | gatesim and equiv pass at both levels; rtl passes at the top (25,467 points, 2 on random cycles) now that synthesis keeps the reset pipeline's 14 flops; at the slice it fails on run 11's netlist but passes on run 10's, which holds the same logic up to buffers and symmetric inputs (`scripts/netlist_compare.py`), and passes on a synthesized slice that keeps each bank's request registers | sign-off run 05 (slice run 11, top run 15), runs/top_15_routed.rst | met (top), open with a `tool:` row (slice) |
-| Repair after routing | routed timing repaired by a scripted round | both levels run the round of `flow/lib/eco.tcl` before the final report; slice run 11: setup at SS -80.4 to -57.9 ps, hold at FF +1.6 to +4.3 ps; top run 15: setup at SS -59.7 to -29.8 ps, hold at FF -46.9 to -5.9 ps | runs/slice_11_routed.rst, runs/top_15_routed.rst | met (the round runs); timing open |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.81% (5.6 mV, fed at its M6 pins); top 1.40% (9.8 mV, fed at 144 M8 points a rail, 50 um apart; 2.05% in top run 12) | sign-off run 05 (slice run 11 at 0baa57e, top run 15 at ea27482) | met |
+| Routing, DRC, LVS, antennas, macro views | clean; the layout holds the macro views it was made with | both levels: 0 router violations; signoff routing and LVS (metal traced to pins, the kit has no LVS deck) pass; DRC passes on the windows the command draws (72 at the slice, 665 at the top); the kit has no antenna rules; macros passes at both levels, the top on the slice's whole-outline LEF | sign-off run 05 (slice run 11 at 0baa57e, top run 15 at ea27482) | met |
+| Gate-level bench and netlist against RTL | bench passes on the netlists; final netlist matches the RTL | gatesim and equiv pass at both levels; rtl passes at the top (25,467 points, 2 on random cycles) now that synthesis keeps the reset pipeline's 14 flops; at the slice it fails on run 11's netlist but passes on run 10's, which holds the same logic up to buffers and symmetric inputs (`scripts/netlist_compare.py`), and passes on a synthesized slice that keeps each bank's request registers | sign-off run 05 (slice run 11 at 0baa57e, top run 15 at ea27482), runs/top_15_routed.rst | met (top), open with a `tool:` row (slice) |
+| Repair after routing | routed timing repaired by a scripted round | both levels run the round of `flow/lib/eco.tcl` before the final report; slice run 11: setup at SS -80.4 to -57.9 ps, hold at FF +1.6 to +4.3 ps; top run 15: setup at SS -59.7 to -29.8 ps, hold at FF -46.9 to -5.9 ps | runs/slice_11_routed.rst (0baa57e), runs/top_15_routed.rst (ea27482) | met (the round runs); timing open |
 | Sign-off | `SIGNOFF PASS` at both levels | slice `SIGNOFF OPEN` (24 pass; rtl with a `tool:` row, slack and electrical open), top `SIGNOFF OPEN` (25 pass; slack, clocks, electrical and levels open) | sign-off run 05 (slice run 11 at 0baa57e, top run 15 at ea27482), runs/signoff_05.rst | open (both levels) |
 
 The protocol models pass: the message model explores 10.1 million states and the pipeline model, which follows the
@@ -80,7 +80,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, ru
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` runs; 34 minutes from a clean clone at ea27482, beside other runs): locked limits, reference model tests, the four-state reset simulation, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
+| `make ci` | the test command (what `.ci/run` runs; 31 minutes from a clean clone at 66511d6, over its 20-minute aim): locked limits, reference model tests, the four-state reset simulation, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
 | `make bench` | builds the testbench with Verilator and runs its eleven runs |
 | `make model-test` | the Python reference model's tests |
 | `make model` | the two Murphi protocol models (outside CI) |
