@@ -59,11 +59,12 @@ top-route:
 # Top run 13 went to the final report without it and kept the hold misses that the tree step's repair left at its
 # buffer share (-81.4 ps at FF, extracted) and 84 slew misses at SS. Hold repair here may take a third of the
 # instances in buffers.
-# Clock drivers are made larger where a register clock pin reads over 65 ps at SS, and paths from the input ports
-# are repaired to 40 ps of hold, since this session and sign-off pick the reference register of the port budgets
-# differently, and the router's V1 cuts are kept off the cuts inside clock gate pins (see eco.tcl).
+# Paths from the input ports are repaired to 40 ps of hold, since this session and sign-off pick the reference
+# register of the port budgets differently, clock drivers are made larger where a register clock pin reads over
+# 65 ps at SS, and the router's V1 cuts are kept off the cuts inside the pins of clock gates and of the other cells
+# that hold such cuts (see eco.tcl). Every net is routed globally again at the start of the round (see wcc_slice.mk).
 TOP_ECO_ARGS = ECO_MAX_BUFFER_PERCENT=33 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_CLOCK_SLEW=65 ECO_INPUT_HOLD_MARGIN=40 \
-	ECO_PIN_CUT_KEEPOUTS=1 ECO_PIN_CUT_MASTERS="ICG* NAND3x2* NOR3x2* FAx1* XOR2x1* XNOR2x1*"
+	ECO_PIN_CUT_KEEPOUTS=1 ECO_PIN_CUT_MASTERS="ICG* NAND3x2* NOR3x2* FAx1* XOR2x1* XNOR2x1*" ECO_GLOBAL_ROUTE=1
 top-eco:
 	$(call eco_round,$(TOP_RESULTS),$(TOP_ORFS) $(TOP_ECO_ARGS),$(TOP_WORK)/logs/asap7/wcc_top/base/5_4_eco.log)
 

@@ -15,7 +15,8 @@
 # ECO_MAX_WIRE_LENGTH the longest wire that it leaves without a repeater (um, default: none), and ECO_CLOCK_SLEW the
 # slew at a register clock pin (ps at the slow corner) over which the driver of its net is made larger (default:
 # none). ECO_PIN_CUT_KEEPOUTS = 1 keeps the router's V1 cuts off the cuts inside clock gate pins, and
-# ECO_INPUT_HOLD_MARGIN sets a wider hold margin for the paths from input ports (ps, default: none).
+# ECO_INPUT_HOLD_MARGIN sets a wider hold margin for the paths from input ports (ps, default: none). ECO_GLOBAL_ROUTE
+# and ECO_SETUP_ARGS are described where they apply.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
@@ -109,8 +110,21 @@ foreach net [$block getNets] {
 if {![grt::have_routes]} {
   error "eco: no global routes in the guides of $::env(ECO_INPUT)"
 }
-puts "eco: wires of $torn signal nets torn up, global routes loaded from the guides"
-global_route -start_incremental
+# ECO_GLOBAL_ROUTE = 1 keeps the incremental global router closed through repair: the nets that repair touches are
+# estimated from their placement (Steiner trees), and every net is routed globally again, with the flow's
+# GLOBAL_ROUTE_ARGS, once repair is done. Slice run 14's first five rounds stopped in incremental global routing
+# with an edge usage of 65,535 against 3,300 (GRT-0228, in M6 on the fifth): where setup repair undoes a move, the
+# router rebuilds the net's route from its guides in the database, and for nets whose pins an earlier move had
+# changed the guides no longer reach the pins (GRT-0304, "pins not covered"); the usage is then taken away twice
+# and wraps below zero. Routing every net again at the start of the round did not help (the fifth round), since
+# the guides in the database are still the old ones when repair undoes its moves.
+set eco_full_route [expr {[env_var_exists_and_non_empty ECO_GLOBAL_ROUTE] && $::env(ECO_GLOBAL_ROUTE)}]
+if {$eco_full_route} {
+  puts "eco: wires of $torn signal nets torn up, touched nets estimated from placement"
+} else {
+  puts "eco: wires of $torn signal nets torn up, global routes loaded from the guides"
+  global_route -start_incremental
+}
 
 # Scale the layer RC of the global-route estimates to the extraction
 # Repair drops the extracted parasitics of every net it touches and estimates that net again. Without estimated
@@ -130,8 +144,8 @@ foreach line [split [read $rc_file] \n] {
 close $rc_file
 puts "eco: layer RC scaled by $cap_scale (capacitance) and $res_scale (resistance)"
 
-# Estimate every net from its global route, then put the extracted parasitics back on top
-estimate_parasitics -global_routing
+# Estimate every net from its global route (or its placement), then put the extracted parasitics back on top
+estimate_parasitics [expr {$eco_full_route ? "-placement" : "-global_routing"}]
 foreach scene [eco_scenes] {
   read_spef -corner $scene $spef_dir/$::env(ECO_INPUT).spef
 }
@@ -210,8 +224,13 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
   eco_clock_slew $::env(ECO_CLOCK_SLEW)
 }
 
+# ECO_SETUP_ARGS adds options to setup repair, for instance -skip_buffering.
+set setup_args {}
+if {[env_var_exists_and_non_empty ECO_SETUP_ARGS]} {
+  set setup_args $::env(ECO_SETUP_ARGS)
+}
 if {$eco_setup} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$setup_args -verbose
 }
 # Hold repair is bounded: on the routed slice it spent 700 passes, one buffer each, on a single scan input
 # A repair that stops at its buffer share (RSZ-0060) keeps its buffers, and the chains below take what is left.
@@ -307,8 +326,12 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched] nets touched"
 
-# Route the touched nets again, every other net keeps its guides
-global_route -end_incremental -verbose
+# Route the touched nets again, every other net keeps its guides (or route every net again)
+if {$eco_full_route} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  global_route -end_incremental -verbose
+}
 set unguided 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getTermCount] > 1 && ![llength [$net getGuides]]} {
@@ -316,7 +339,7 @@ foreach net [$block getNets] {
   }
 }
 if {$unguided} {
-  error "eco: $unguided nets without guides after incremental global routing"
+  error "eco: $unguided nets without guides after global routing"
 }
 
 # Keep the router's V1 cuts off the V1 cuts inside clock gate pins (ECO_PIN_CUT_KEEPOUTS = 1, see
