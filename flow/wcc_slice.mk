@@ -53,11 +53,13 @@ slice-route:
 # on its own: after slice run 13's first round, which repaired to the limits and to 10 ps of hold, it read 14 pins
 # at SS up to 13.7 ps (4.3%) over the 320 ps slew limit and one input path 0.9 ps short of hold at FF, where the
 # flow read +7.9 ps.
-# Wires are repeated every 100 um at most, clock drivers are made larger where a register clock pin reads over
-# 65 ps at SS, and the router's V1 cuts are kept off the cuts inside clock gate pins. Every net is routed globally
-# again at the start of the round rather than restored from the guides, which stopped slice run 14's first four
-# rounds in incremental global routing (GRT-0228, see eco.tcl).
-SLICE_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_MAX_WIRE_LENGTH=100 ECO_CLOCK_SLEW=65 \
+# Wires are repeated every 100 um at most, and the router's V1 cuts are kept off the cuts inside clock gate pins.
+# Every net is routed globally after repair rather than through the incremental router, which stopped slice run
+# 14's first five rounds (GRT-0228, see eco.tcl). Clock drivers are not made larger (ECO_CLOCK_SLEW): slice run
+# 14's sixth round, which made nine clock gates larger, read setup -77.4 ps at SS after routing, and the seventh,
+# without, -62.7 ps. Both missed hold at FF on the same scan inputs in u_pipe (by 5.8 and 4.6 ps) against the
+# 15 ps that repair had left, since routing every net again, clock nets too, moved the capture clocks.
+SLICE_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_MAX_WIRE_LENGTH=100 \
 	ECO_PIN_CUT_KEEPOUTS=1 ECO_GLOBAL_ROUTE=1
 slice-eco:
 	$(call eco_round,$(SLICE_RESULTS),$(SLICE_ORFS) $(SLICE_ECO_ARGS),$(SLICE_WORK)/logs/asap7/wcc_slice/base/5_4_eco.log)

@@ -62,9 +62,12 @@ top-route:
 # Paths from the input ports are repaired to 40 ps of hold, since this session and sign-off pick the reference
 # register of the port budgets differently, clock drivers are made larger where a register clock pin reads over
 # 65 ps at SS, and the router's V1 cuts are kept off the cuts inside the pins of clock gates and of the other cells
-# that hold such cuts (see eco.tcl). Every net is routed globally again at the start of the round (see wcc_slice.mk).
-TOP_ECO_ARGS = ECO_MAX_BUFFER_PERCENT=33 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_CLOCK_SLEW=65 ECO_INPUT_HOLD_MARGIN=40 \
-	ECO_PIN_CUT_KEEPOUTS=1 ECO_PIN_CUT_MASTERS="ICG* NAND3x2* NOR3x2* FAx1* XOR2x1* XNOR2x1*" ECO_GLOBAL_ROUTE=1
+# that hold such cuts (see eco.tcl). Every net is routed globally after repair (see wcc_slice.mk), and hold is
+# repaired to 25 ps rather than the flow's 15 ps: in slice run 14's rounds, which also routed every net again,
+# hold at FF came out up to 19.6 ps under the margin that repair had left.
+TOP_ECO_ARGS = ECO_MAX_BUFFER_PERCENT=33 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=25 ECO_CLOCK_SLEW=65 \
+	ECO_INPUT_HOLD_MARGIN=40 ECO_PIN_CUT_KEEPOUTS=1 ECO_PIN_CUT_MASTERS="ICG* NAND3x2* NOR3x2* FAx1* XOR2x1* XNOR2x1*" \
+	ECO_GLOBAL_ROUTE=1
 top-eco:
 	$(call eco_round,$(TOP_RESULTS),$(TOP_ORFS) $(TOP_ECO_ARGS),$(TOP_WORK)/logs/asap7/wcc_top/base/5_4_eco.log)
 
