@@ -17,7 +17,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(SLICE_RTL),SLICE_RTL="$(SLICE_RTL)") \
 	$(if $(RTL_DIR),RTL_DIR="$(RTL_DIR)")
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-abstract \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-eco-fixup slice-final slice-abstract \
 	slice-check slice-clean
 
 slice-synth:
@@ -64,10 +64,19 @@ SLICE_ECO_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_MAX
 slice-eco:
 	$(call eco_round,$(SLICE_RESULTS),$(SLICE_ORFS) $(SLICE_ECO_ARGS),$(SLICE_WORK)/logs/asap7/wcc_slice/base/5_4_eco.log)
 
+# Fix-up on the round's output (flow/eco.mk): clock drivers made larger where a register clock pin reads over 65 ps
+# at SS, slew and capacitance 10% inside their limits and hold to 10 ps, with the nets that it leaves alone on their
+# global routes. After slice run 14's round sign-off read hold -4.6 ps at FF on 6 endpoints, 30 pins at SS over the
+# slew limit (worst 367.8 ps) and clock slew 67.6 ps at TT on 7 register clock pins against 60 ps.
+SLICE_FIXUP_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW=65 ECO_PIN_CUT_KEEPOUTS=1
+slice-eco-fixup:
+	$(call eco_fixup,$(SLICE_RESULTS),$(SLICE_ORFS) $(SLICE_FIXUP_ARGS),$(SLICE_WORK)/logs/asap7/wcc_slice/base/5_5_fixup.log)
+
 # Route, repair on the routed database, then fill, final report and GDS
 slice-final:
 	$(SLICE_ORFS) $(SLICE_DO)route
 	$(MAKE) --no-print-directory slice-eco
+	$(MAKE) --no-print-directory slice-eco-fixup
 	$(SLICE_ORFS) $(SLICE_DO)finish $(if $(SLICE_DO),do-gds)
 
 # Write the slice's LEF and one Liberty view a corner, each corner in a session of its own

@@ -59,15 +59,16 @@ top-route:
 # Top run 13 went to the final report without it and kept the hold misses that the tree step's repair left at its
 # buffer share (-81.4 ps at FF, extracted) and 84 slew misses at SS. Hold repair here may take a third of the
 # instances in buffers.
-# Paths from the input ports are repaired to 40 ps of hold, since this session and sign-off pick the reference
-# register of the port budgets differently, clock drivers are made larger where a register clock pin reads over
-# 65 ps at SS, and the router's V1 cuts are kept off the cuts inside the pins of clock gates and of the other cells
-# that hold such cuts (see eco.tcl). Every net is routed globally after repair (see wcc_slice.mk), and hold is
-# repaired to 25 ps rather than the flow's 15 ps: in slice run 14's rounds, which also routed every net again,
-# hold at FF came out up to 19.6 ps under the margin that repair had left.
+# Clock drivers are made larger where a register clock pin reads over 65 ps at SS, and the router's V1 cuts are kept
+# off the cuts inside the pins of clock gates and of the other cells that hold such cuts (see eco.tcl). Every net is
+# routed globally after repair (see wcc_slice.mk), and hold is repaired to 25 ps rather than the flow's 15 ps: in
+# slice run 14's rounds, which also routed every net again, hold at FF came out up to 19.6 ps under the margin that
+# repair had left, and on top run 16 sign-off read hold at the snoop input sn_req_valid 16.2 ps worse than the
+# flow, since the two pick the reference register of the port budgets differently. Top run 17's first round also
+# repaired the paths from the input ports to 40 ps (ECO_INPUT_HOLD_MARGIN=40); it had chained 473 input pins in
+# about 30 minutes, one timing query a buffer, when it was stopped, and the 25 ps margin now covers the inputs too.
 TOP_ECO_ARGS = ECO_MAX_BUFFER_PERCENT=33 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=25 ECO_CLOCK_SLEW=65 \
-	ECO_INPUT_HOLD_MARGIN=40 ECO_PIN_CUT_KEEPOUTS=1 ECO_PIN_CUT_MASTERS="ICG* NAND3x2* NOR3x2* FAx1* XOR2x1* XNOR2x1*" \
-	ECO_GLOBAL_ROUTE=1
+	ECO_PIN_CUT_KEEPOUTS=1 ECO_PIN_CUT_MASTERS="ICG* NAND3x2* NOR3x2* FAx1* XOR2x1* XNOR2x1*" ECO_GLOBAL_ROUTE=1
 top-eco:
 	$(call eco_round,$(TOP_RESULTS),$(TOP_ORFS) $(TOP_ECO_ARGS),$(TOP_WORK)/logs/asap7/wcc_top/base/5_4_eco.log)
 
