@@ -25,6 +25,7 @@ Run    Netlist                Stage        WNS (ps)  TNS (ps)    Hold   Overflow
 11     trunk at twice space   6 extracted  -57.87    -2,641      +4.3   0                   0    20,096       slice_11_routed.rst
 12     bank regs, cone fence  5_1 repair   -90.59    -23,969.8   n/a    0                   n/a  20,040       slice_12_cone_fence.rst
 13     bank regs, margins     6 extracted  -73.27    -7,596      +10.8  0                   0    20,305       slice_13_routed.rst
+14     repeaters, fix-up      6 extracted  -69.2     -5,827      +9.0   0                   0    20,471       slice_14_routed.rst
 =====  =====================  ===========  ========  ==========  =====  ==================  ===  ===========  ===============================
 
 Area is every placed instance, SRAMs included, over a core of 33,615 um2 (run 01), 35,585 um2 (run 02),
@@ -42,6 +43,9 @@ stopped in detailed routing (slice_11_routed.rst). Run 12, from a new synthesis 
 egress fence over every gate that ``eg_ready`` reaches, is read after global routing and its repair; it routed to
 -124.9 ps at SS and was stopped in its repair round. Run 13 is read after the repair round of 8c91213 (slew 10%
 inside its limit, hold to 15 ps); with run 11's round it read -64.6 ps, and its routed database -83.8 ps and -10.7 ps.
+Run 14 starts from run 13's placement before detailed placement and is read after its repair round, which routes
+every net again, and the fix-up after it; its routed database read -71.4 ps and +1.8 ps, the round -62.7 ps and
+-4.6 ps.
 
 Top
 ---
