@@ -88,11 +88,11 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
        116 ps.
      - moderate
      - The slice gets 330 ps, and 90 ps are kept for skew and derate between the levels.
-     - flat timing across both levels (``make checks-flat-timing`` on slice run 13 and top run 16): run, and not
-       met; slice to top keeps 45.2 ps of setup at SS (hold +42.2 ps), but top to slice misses setup by 19.7 ps
-       at SS on scan inputs from the top's ports into the slices' egress registers and hold by 4.1 ps at FF, and
-       the check also fails inside the levels (setup -73.3 ps at SS in the slice, hold -10.3 ps at SS); on slice
-       run 11 and top run 15 every boundary path met
+     - flat timing across both levels (``make checks-flat-timing`` on slice run 14 and top run 17): every path
+       across the boundary meets in every mode at both corners (top to slice: setup +34.0 ps at SS, hold +0.2 ps
+       at FF; slice to top: setup +86.0 ps, hold +40.9 ps), so the reserve holds; the check still fails inside the
+       levels (setup -69.2 ps at SS in the slice, hold -7.6 ps at FF in the top). On slice run 13 and top run 16
+       top to slice had missed setup by 19.7 ps on scan inputs
    * - 10
      - Over 64 blocks one lost cycle gives 969.2 against the minimum of 969.6, and counting from the first
        accepted granule gives about 960.
@@ -106,10 +106,10 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
      - moderate
      - 280 ps a side is the latest arrival at SS with the late derate, so no sink passes 560 ps. The mean target
        is about 250 ps a side.
-     - clock tree of both levels (``make checks-clock-tree`` on slice run 13 and top run 16): run, and not
-       met; slice pins arrive at 198.7 to 229.3 ps, inside their 280 ps, but the slices' flops arrive at 502.3 to
-       625.9 ps and the top's latest register (a collector hop's) at 637.1 ps at SS, and the spread over both
-       levels is 152.6 ps at SS and 146.1 ps at FF
+     - clock tree of both levels (``make checks-clock-tree`` on slice run 14 and top run 17): run, and not
+       met; slice pins arrive at 208.6 to 237.6 ps, inside their 280 ps, but the slices' flops arrive at 504.7 to
+       608.2 ps and the top's latest register (a collector hop's) at 617.4 ps at SS, and the spread over both
+       levels is 129.5 ps at SS and 139.4 ps at FF (slice run 13 and top run 16: 637.1 ps, 152.6 and 146.1 ps)
    * - 12
      - Beat 17 of a block waits with ``eg_ready`` low when ``rst_n`` falls or ``tst_mbist_mode`` rises, and the
        receiver sees too many data beats before a header.

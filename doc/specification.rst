@@ -514,11 +514,12 @@ SRAM clock buffers hang one level up, on the quarter buffers, and are sized for 
 root and the trunk to the slice clock pins are SLVT, buffers ahead of the slice trunk's leaf buffers bring the slice
 clock pins together, and the top's registers are balanced to the slices' flops as the slice view gives them.
 
-Measured on slice run 13 and top run 16 (``make checks-clock-tree``), the slice clock pins arrive at 198.7 to
-229.3 ps, within their 280 ps, and the slices' flops at 502.3 to 625.9 ps, since the slice's own tree takes about
-313 to 373 ps against its 280 ps. The top's latest registers, under the collector hops' clock gates, reach 637.1 ps,
-and the spread over both levels is 152.6 ps at SS and 146.1 ps at FF: both limits are not yet met. From top run 16
-the top's clock nets are routed on M6 and M7.
+Measured on slice run 14 and top run 17 (``make checks-clock-tree``), the slice clock pins arrive at 208.6 to
+237.6 ps, within their 280 ps, and the slices' flops at 504.7 to 608.2 ps, since the slice's own tree takes about
+313 to 373 ps against its 280 ps. The top's latest registers, under the collector hops' clock gates, reach 617.4 ps,
+and the spread over both levels is 129.5 ps at SS and 139.4 ps at FF: both limits are not yet met. From top run 16
+the top's clock nets are routed on M6 and M7, and from top run 17 the tree step leaves no register that takes or
+drives a port more than 30 ps ahead of the balance target, which brought the top's port skew within its 50 ps.
 
 Port budgets
 ------------

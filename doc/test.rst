@@ -210,20 +210,20 @@ Checks and their status
 ===========================================  ==============================  ============================================
 Check                                        Database                        Result
 ===========================================  ==============================  ============================================
-``scripts/chain_report.tcl``, slice          slice run 13, routed            PASS, 16 chains, every one of 8,833 flops on
+``scripts/chain_report.tcl``, slice          slice run 14, routed            PASS, 16 chains, every one of 8,833 flops on
                                                                              exactly one chain
-``scripts/chain_report.tcl``, top            top run 16, routed              PASS, 112 chains, every one of the top's
+``scripts/chain_report.tcl``, top            top run 17, routed              PASS, 112 chains, every one of the top's
                                                                              7,605 flops on exactly one chain
-``scripts/scan_shift_sim.sh``, slice         slice run 13, routed            PASS, 16 chains, longest 553 flops
-``scripts/scan_shift_sim.sh``, top           top run 16 and slice run 13     PASS, 112 chains, longest 553 flops
-``scripts/mbist_netlist_sim.sh``, slice      slice run 13, routed            PASS, 9 SRAMs in 2,566 cycles
-``scripts/mbist_netlist_sim.sh``, top        top run 16 and slice run 13     PASS, 54 SRAMs in 2,570 cycles, result
+``scripts/scan_shift_sim.sh``, slice         slice run 14, routed            PASS, 16 chains, longest 553 flops
+``scripts/scan_shift_sim.sh``, top           top run 17 and slice run 14     PASS, 112 chains, longest 553 flops
+``scripts/mbist_netlist_sim.sh``, slice      slice run 14, routed            PASS, 9 SRAMs in 2,566 cycles
+``scripts/mbist_netlist_sim.sh``, top        top run 17 and slice run 14     PASS, 54 SRAMs in 2,570 cycles, result
                                                                              bits shifted out and checked
 RTL bench ``+test=mbist``                    RTL at commit c46334d           PASS, 54 SRAMs in 2,570 cycles
 ===========================================  ==============================  ============================================
 
-The chains, the tables and the netlist figures come from the routed databases of slice run 13 and top run 16.
+The chains, the tables and the netlist figures come from the routed databases of slice run 14 and top run 17.
 Sign-off times the ``scan_shift`` mode with the trees built: hold in that mode is met at every corner in the slice
-(slice run 13, sign-off run 06) and misses by up to 16.5 ps at the top (top run 16, the snoop port's input
-``sn_req_valid``), the same misses as in the functional mode. The 10 ns settling of ``tst_scan_en`` rests on the multicycle paths of the
+(slice run 14, sign-off run 07) and misses by up to 7.6 ps at FF at the top (top run 17, scan inputs inside the
+collector hop ``g_collect[2]``), the same misses as in the functional mode. The 10 ns settling of ``tst_scan_en`` rests on the multicycle paths of the
 constraints and has no check of its own. No ATPG patterns or fault coverage figures exist for either level.
