@@ -75,6 +75,7 @@ Run    Netlist                      Stage            WNS (ps)  TNS (ps)    Hold 
 14     leaf clusters, ECO round     6 extracted      -32.9     -457.7      -4.3   0                      0    n/a          top_14_routed.rst
 15     reset copies kept            6 extracted      -29.8     -805.7      -5.9   0                      0    n/a          top_15_routed.rst
 16     clocks on M6-M7, margins     6 extracted      -21.2     -108.9      -0.2   0                      0    n/a          top_16_routed.rst
+17     port floor, every net again  6 extracted      -67.3     -2,172.2    -7.6   0                      0    n/a          top_17_routed.rst
 =====  ===========================  ===============  ========  ==========  =====  =====================  ===  ===========  ==========================
 
 Top area is the standard cells alone: in a logic strip of 800 x 43 um above eight slices for runs 01 and 02, and in
@@ -85,7 +86,8 @@ the same die, with channels of 10.368 um and ends of 80 um. Run 08 keeps the syn
 static test inputs ten cycles in the flow constraints. Run 10 is read on its routed database with extracted
 parasitics and the routed slice's views (hold at FF from ``signoff``), and the router's DRC count; so are runs 11
 to 13. Runs 14 to 16 are read after their repair rounds, with hold at FF from the round's own extraction. Run 16
-was placed on the views of slice run 12's tree step and clocked and routed on those of slice run 13.
+was placed on the views of slice run 12's tree step and clocked and routed on those of slice run 13. Run 17 was
+placed, clocked and routed on the views of slice run 14's tree step and repaired on those of its final layout.
 
 Synthesis and CI
 ----------------
@@ -127,6 +129,11 @@ CI, ``bash .ci/run`` (66511d6)             every step passed, 31 minutes (1,832 
 CI, ``bash .ci/run`` (4b7f6a0)             every step passed, 28 minutes (1,675 s),        this table
                                            clean clone, empty HOME, bare environment,
                                            over the 20-minute aim
+CI, ``bash .ci/run`` (aa1ccff)             every step passed, 31 minutes (1,854 s)         this table
+                                           beside the levels' final steps and sign-off
+                                           runs, clean clone, empty HOME, environment of
+                                           PATH, HOME and FLOW_HOME only, over the
+                                           20-minute aim
 Repair round on slice run 09 (a8abf56)     setup -144.5 to -85.4 ps at SS, hold at FF      slice_09_eco.rst
                                            -16.5 to +3.3 ps, 0 router violations
 Top repair on run 11's global routes       setup -145.7 to -40.1 ps, slew and capacitance  top_12_routed.rst
@@ -175,4 +182,16 @@ Run                                                    Result                   
 ``make checks``, slice run 11 and top run 15           scan, chains, SLVT, MBIST and four-state reset       top_15_routed.rst
                                                        pass; flat timing (inside the levels) and the
                                                        clock tree fail
+``signoff`` whole, slice run 13 and top run 16         slice OPEN (23 pass; rtl with a ``tool:`` row,      signoff_06.rst
+                                                       slack, clocks and electrical open), top FAIL (24
+                                                       pass; drc on V1.S.2 markers inside slice copies)
+``make checks``, slice run 13 and top run 16           scan, chains, SLVT, MBIST and four-state reset       top_16_routed.rst
+                                                       pass; flat timing (inside the levels and across
+                                                       the boundary) and the clock tree fail
+``signoff`` whole, slice run 14 and top run 17         slice OPEN (24 pass; slack, electrical and ir       signoff_07.rst
+                                                       open), top OPEN (25 pass; drc now passes; slack,
+                                                       clocks, electrical and levels open)
+``make checks``, slice run 14 and top run 17           scan, chains, SLVT, MBIST, four-state reset and      signoff_07.rst
+                                                       the pin via check pass; flat timing (inside the
+                                                       levels only) and the clock tree fail
 =====================================================  ==================================================  ==================
