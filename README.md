@@ -94,7 +94,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, ru
 | `make slice-synth`, `slice-floorplan`, `slice-place`, ... | the slice flow stage by stage, into `build/wcc_slice` |
 | `make top-synth`, `top-floorplan`, `top-place`, ... | the top flow stage by stage, into `build/flow_top` |
 | `make slice-eco`, `make top-eco`, `make slice-eco-fixup` | the repair round on a level's routed database (`flow/lib/eco.tcl`), and the slice's fix-up round after it (clock drivers, slew, capacitance and hold on the incremental router); `slice-final` runs both and `top-route` the round before the final report |
-| `make checks` | the project's own checks: scan shift, chains, SLVT share, MBIST on the netlist, four-state reset, flat timing and clock tree across both levels |
+| `make checks` | the project's own checks: scan shift, chains, SLVT share, MBIST on the netlist, four-state reset, router V1 cuts beside pin cuts, flat timing and clock tree across both levels |
 | `make checks-selftest`, `make dft-selftest` | each own check and the chain table generator on its bad inputs, where each must fail |
 | `make dft-tables` | the scan chain tables of [doc/test.rst](doc/test.rst) from the latest databases |
 | `make signoff` | every level to GDS, `signoff` whole at both levels and `make checks`; only SIGNOFF PASS at both levels with every check passing signs off (hours, outside CI) |
