@@ -65,10 +65,14 @@ slice-eco:
 	$(call eco_round,$(SLICE_RESULTS),$(SLICE_ORFS) $(SLICE_ECO_ARGS),$(SLICE_WORK)/logs/asap7/wcc_slice/base/5_4_eco.log)
 
 # Fix-up on the router's database (flow/eco.mk): clock drivers made larger where a register clock pin reads over
-# 65 ps at SS, slew and capacitance 10% inside their limits and hold to 10 ps, with the nets that it leaves alone on
+# 60 ps at SS, slew and capacitance 10% inside their limits and hold to 15 ps, with the nets that it leaves alone on
 # their global routes. After slice run 14's round sign-off read hold -4.6 ps at FF on 6 endpoints, 30 pins at SS
-# over the slew limit (worst 367.8 ps) and clock slew 67.6 ps at TT on 7 register clock pins against 60 ps.
-SLICE_FIXUP_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW=65 ECO_PIN_CUT_KEEPOUTS=1
+# over the slew limit (worst 367.8 ps) and clock slew 67.6 ps at TT on 7 register clock pins against 60 ps. In
+# slice run 15b, with hold repaired to 10 ps and clock pins to 65 ps, the fix-up's own routing left one scan input
+# at -4.3 ps at FF, and sign-off read clock slew at TT up to 82.4 ps where the flow read 89.9 ps at SS.
+# The constraints are read again on the extracted wires, as at the top (see wcc_top.mk).
+SLICE_FIXUP_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_CLOCK_SLEW=60 ECO_PIN_CUT_KEEPOUTS=1 \
+	ECO_SDC=$(SLICE_ROOT)/constraints/wcc_slice/flow.sdc
 slice-eco-fixup:
 	$(call eco_fixup,$(SLICE_RESULTS),$(SLICE_ORFS) $(SLICE_FIXUP_ARGS),$(SLICE_WORK)/logs/asap7/wcc_slice/base/5_5_fixup.log,5_route_routed)
 

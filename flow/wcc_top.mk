@@ -81,10 +81,17 @@ top-eco:
 # Fix-up on the router's database (flow/eco.mk): clock drivers, slew, capacitance and hold only, on the incremental
 # router with the untouched nets' global routes kept. Top run 17 went to sign-off after the round alone and kept
 # hold at -7.6 ps at FF on six scan inputs of a collector hop, 45 slew pins and 2 capacitance pins at SS.
+# The constraints are read again on the extracted wires (ECO_SDC): top run 18's fix-up kept the reference register
+# of the clock tree step, and sign-off, measuring the routed tree, read hold -40.1 ps at SS on 14 input paths of the
+# snoop and egress ports that the flow read as met.
 TOP_FIXUP_ARGS = ECO_MAX_BUFFER_PERCENT=33 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=25 ECO_CLOCK_SLEW=65 \
-	ECO_PIN_CUT_KEEPOUTS=1 ECO_PIN_CUT_MASTERS="ICG* NAND3x2* NOR3x2* FAx1* XOR2x1* XNOR2x1*"
+	ECO_PIN_CUT_KEEPOUTS=1 ECO_PIN_CUT_MASTERS="ICG* NAND3x2* NOR3x2* FAx1* XOR2x1* XNOR2x1*" \
+	ECO_SDC=$(CURDIR)/constraints/wcc_top/flow.sdc
+# TOP_FIXUP_INPUT names another input, such as a copy of a finished run's 5_route (fix-up and threshold-voltage
+# stage done), for a second fix-up on new constraints or new slice views.
+TOP_FIXUP_INPUT ?= 5_route_routed
 top-eco-fixup:
-	$(call eco_fixup,$(TOP_RESULTS),$(TOP_ORFS) $(TOP_FIXUP_ARGS),$(TOP_WORK)/logs/asap7/wcc_top/base/5_5_fixup.log,5_route_routed)
+	$(call eco_fixup,$(TOP_RESULTS),$(TOP_ORFS) $(TOP_FIXUP_ARGS),$(TOP_WORK)/logs/asap7/wcc_top/base/5_5_fixup.log,$(TOP_FIXUP_INPUT))
 
 top-check: top-place
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_CONFIG=$(TOP_CONFIG) \

@@ -15,8 +15,9 @@
 # ECO_MAX_WIRE_LENGTH the longest wire that it leaves without a repeater (um, default: none), and ECO_CLOCK_SLEW the
 # slew at a register clock pin (ps at the slow corner) over which the driver of its net is made larger (default:
 # none). ECO_PIN_CUT_KEEPOUTS = 1 keeps the router's V1 cuts off the cuts inside clock gate pins, and
-# ECO_INPUT_HOLD_MARGIN sets a wider hold margin for the paths from input ports (ps, default: none). ECO_GLOBAL_ROUTE
-# and ECO_SETUP_ARGS are described where they apply.
+# ECO_INPUT_HOLD_MARGIN sets a wider hold margin for the paths from input ports (ps, default: none). ECO_SDC names
+# the level's flow constraints, read again once the parasitics are extracted. ECO_GLOBAL_ROUTE and ECO_SETUP_ARGS
+# are described where they apply.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
@@ -68,6 +69,20 @@ proc eco_report {label} {
 }
 
 eco_extract $::env(ECO_INPUT)
+
+# Read the level's constraints again with these parasitics, so that the port budgets count from the register
+# nearest the mean arrival of the routed tree, as sign-off measures it
+# The input's SDC names the reference register that the clock tree step chose on estimated wires. In top run 18 its
+# clock arrived about 50 ps after the register that sign-off took on the routed layout, so that the flow read hold
+# met at FF (+8.7 ps) where sign-off read -40.1 ps at SS on sn_req_addr[35] into a register clocked late. An input
+# delay with a reference pin can't be replaced, so the new reference is added beside the old one, and each path
+# takes the worse of the two.
+if {[env_var_exists_and_non_empty ECO_SDC]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  puts "eco: constraints read again from $::env(ECO_SDC) with the routed parasitics"
+}
 eco_report "routed"
 
 # Record every instance's master and place and every net's pins, to find the wires to tear up afterwards
@@ -156,9 +171,10 @@ foreach scene [eco_scenes] {
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
 set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 0}]
 # A repair that stops on a net whose global route it cannot rebuild (RSZ-0074) holds that net (dont_touch) and runs
-# again, up to five nets, and the held nets are reported and let go afterwards. On slice run 14's fix-up both repairs
+# again, up to 25 nets, and the held nets are reported and let go afterwards. On slice run 14's fix-up both repairs
 # stopped at their start on one repeater's net, whose guides from the round reached two of its three pins, and left
-# 34 pins over the slew limit at sign-off. Any other stop is reported, and the round goes on to setup and hold repair.
+# 34 pins over the slew limit at sign-off. Top run 19's fix-up, on a database that had been fixed up once, stopped
+# on a sixth such net with five held. Any other stop is reported, and the round goes on to setup and hold repair.
 set wire_args {}
 if {[env_var_exists_and_non_empty ECO_MAX_WIRE_LENGTH]} {
   set wire_args [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
@@ -174,7 +190,7 @@ proc eco_repair_design {label} {
       break
     }
     if {[regexp {RSZ-0074[^\n]*net '([^']+)'} $output -> net] && [lsearch -exact $held $net] < 0 \
-        && [llength $held] < 5} {
+        && [llength $held] < 25} {
       puts "eco: $label slew and capacitance repair stopped at net $net (RSZ-0074), held and run again"
       [[ord::get_db_block] findNet $net] setDoNotTouch 1
       lappend held $net
@@ -213,8 +229,66 @@ proc eco_larger_master {name} {
   }
   return ""
 }
+# Split a clock net whose driver is already the largest: a copy of the driver, on the same inputs, takes the half of
+# the sinks beyond the median of the net's longer side
+# In top run 18 the fix-up left two tree buffers under the taps at BUFx24 with 111.6 and 86.6 ps at their far
+# registers at SS. The copy stands at the centre of its sinks; legalisation and the incremental router place and
+# route both nets with the other touched nets. A split net keeps its driver's name, the copy's name ends in _split.
+proc eco_split_clock_net {inst} {
+  set block [ord::get_db_block]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+  }
+  if {$output eq ""} { return "" }
+  set net [$output getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 2 || [llength [$net getBTerms]]} { return "" }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set name "[$inst getName]_split"
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  if {$copy eq "NULL"} { return "" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+  set mx 0
+  set my 0
+  foreach sink $moved {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr mx $x
+    incr my $y
+  }
+  $copy setLocation [expr {$mx / [llength $moved]}] [expr {$my / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  return "[llength $moved] of [llength $sinks] sinks moved to $name"
+}
+
 proc eco_clock_slew {limit} {
   set resized 0
+  set split [dict create]
+  set split_count 0
   for {set step 1} {$step <= 3} {incr step} {
     set drivers [dict create]
     foreach pin [all_registers -clock_pins] {
@@ -233,7 +307,15 @@ proc eco_clock_slew {limit} {
       set master [get_property [get_cells $inst] ref_name]
       set larger [eco_larger_master $master]
       if {$larger eq "" || ![llength [get_lib_cells */$larger]]} {
-        puts [format "eco: clock net of %s (%s) at %.1f ps, no larger driver" $inst $master $slew]
+        if {[dict exists $split $inst]} { continue }
+        dict set split $inst 1
+        set copy [eco_split_clock_net [sta::sta_to_db_inst [get_cells $inst]]]
+        if {$copy eq ""} {
+          puts [format "eco: clock net of %s (%s) at %.1f ps, no larger driver and no split" $inst $master $slew]
+        } else {
+          puts [format "eco: clock net of %s (%s) at %.1f ps, no larger driver, %s" $inst $master $slew $copy]
+          incr split_count
+        }
         continue
       }
       replace_cell [get_cells $inst] [lindex [get_lib_cells */$larger] 0]
@@ -241,7 +323,7 @@ proc eco_clock_slew {limit} {
       puts [format "eco: clock net of %s at %.1f ps, %s made %s" $inst $slew $master $larger]
     }
   }
-  puts "eco: $resized clock drivers made larger"
+  puts "eco: $resized clock drivers made larger, $split_count clock nets split"
 }
 if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
   eco_clock_slew $::env(ECO_CLOCK_SLEW)

@@ -118,6 +118,15 @@ proc split_even {members levels} {
 # most 20 within 24 um gave over a thousand gate copies, because many gates' registers are scattered.
 set leaf_count 24
 set leaf_span 40.0
+
+# Gated groups of 12 clock pins or more are cut again until they lie within 28 um
+# A clock gate drives less than a BUFx16f, and its routed leaf net runs on M2 and M3. In slice run 15b, gates of 16
+# registers over 35 to 39 um (granule rows) read up to 90 ps at their far registers at SS with 40 to 48 ps at their
+# own output, where gates of four registers over 37 to 40 um read up to 60 ps; sign-off read 82.4 ps at TT against
+# 60 ps. Cutting every gated group to 28 um (slice run 16's first tree) made 1,015 gate copies where run 15b had 615,
+# and the enables, each now spread over more copies, missed setup at the gates by up to 139.6 ps at the tree step.
+set gate_big_count 12
+set gate_big_span 28.0
 global leaf_groups
 set leaf_groups [dict create]
 
@@ -174,11 +183,13 @@ proc fed_by_port {net} {
 # An ICGx8DC drives 24 registers in about 35 ps at SS but loads its tier driver with 5.9 fF; an ICGx5 or ICGx3
 # loads it with 2.2 fF and drives a smaller group about as fast. With ICGx8DC everywhere, the tier drivers carried
 # up to 149 fF and took up to 129 ps.
+# In slice run 15b, ICGx5 gates of 15 tag registers read 52 to 57 ps at their own output at SS, so the ICGx8DC
+# starts at 12 registers.
 proc gate_master {count} {
-  if {$count >= 16} {
+  if {$count >= 12} {
     return ICGx8DC_ASAP7_75t_SL
   }
-  if {$count >= 8} {
+  if {$count >= 6} {
     return ICGx5_ASAP7_75t_SL
   }
   return ICGx3_ASAP7_75t_SL
@@ -209,8 +220,15 @@ foreach gate $gates {
     lappend tree_nets $gated
     continue
   }
-  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} \
-    [split_groups $members $leaf_count $leaf_span]]
+  set groups {}
+  foreach group [split_groups $members $leaf_count $leaf_span] {
+    if {[llength $group] >= $gate_big_count} {
+      lappend groups {*}[split_groups $group $leaf_count $gate_big_span]
+    } else {
+      lappend groups $group
+    }
+  }
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
   set enable [[$gate findITerm ENA] getNet]
   set test_enable [[$gate findITerm SE] getNet]
   set copy 0
@@ -254,11 +272,11 @@ dict for {bank sram} $banks {
 }
 
 # Build the trunk down the middle of the logic column
-# The leaf-level inputs (about 730) are split into 64 compact groups of equal count, each with a tier driver at its
-# centre. The 64 drivers are split the same way into eight groups, each fed by a quarter buffer at its centre, and
-# the quarter buffers into a north and a south four, each fed by a half buffer. The clock pin drives the centre
-# buffer, which feeds the two halves, so every leaf cell is five buffers from the pin and no buffer drives more
-# than a dozen inputs. With 32 tier drivers hung straight on the halves, each half drove 16 inputs over 170 um
+# The leaf-level inputs (about 770 in slice run 15b) are split into 64 compact groups of equal count, each with a
+# tier driver at its centre. The 64 drivers are split the same way into eight groups, each fed by a quarter buffer
+# at its centre, and the quarter buffers into three runs north to south, each fed by a half buffer (see below). The
+# clock pin drives the centre buffer, which feeds the halves, so every leaf cell is five buffers from the pin and
+# few buffers drive more than a dozen inputs. With 32 tier drivers hung straight on the halves, each half drove 16 inputs over 170 um
 # (100 fF) and its far drivers saw the clock up to 50 ps after its near ones, and each tier driver carried 23 leaf
 # cells (up to 113 fF, 126 ps at SS). Trunk, leaf and gate cells are SLVT, which takes about a quarter off each
 # stage at SS for about 800 cells.
@@ -282,10 +300,34 @@ set quarter_groups [lmap group [split_even $tier_groups 3] {
 }]
 set quarter_groups [lsort -real -decreasing -index 2 $quarter_groups]
 set trunk_x [expr {$middle - 1.0}]
+
+# Hang the quarter buffers, north to south, on three half buffers, cutting the row where the longest half net is
+# shortest, and stand each half buffer at the middle of its quarters
+# The quarter groups hold equal counts, not equal lengths of the column. In slice run 15b the north half spanned
+# quarters from 315.6 to 154.7 um and the south half 106.4 to 28.1 um: the north half buffer's net read 91 ps of
+# slew at SS, and the quarters nearest the centre were clocked through a 90 um detour north and back, so that
+# their registers came latest (the groups' means ran to 345.6 ps, and the earlier groups were delayed to 330.9).
+set quarter_ys [lmap quarter $quarter_groups {lindex $quarter 2}]
+set best ""
+for {set first 1} {$first <= 6} {incr first} {
+  for {set second [expr {$first + 1}]} {$second <= 7} {incr second} {
+    set spans [list [expr {[lindex $quarter_ys 0] - [lindex $quarter_ys [expr {$first - 1}]]}] \
+      [expr {[lindex $quarter_ys $first] - [lindex $quarter_ys [expr {$second - 1}]]}] \
+      [expr {[lindex $quarter_ys $second] - [lindex $quarter_ys 7]}]]
+    set longest [tcl::mathfunc::max {*}$spans]
+    if {$best eq "" || $longest < [lindex $best 0]} {
+      set best [list $longest $first $second]
+    }
+  }
+}
+lassign $best longest first second
+set half_of {}
 set half_y {}
-foreach half {0 1} {
-  set ys [lmap quarter [lrange $quarter_groups [expr {4 * $half}] [expr {4 * $half + 3}]] {lindex $quarter 2}]
-  lappend half_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+foreach {from to} [list 0 [expr {$first - 1}] $first [expr {$second - 1}] $second 7] {
+  lappend half_y [expr {([lindex $quarter_ys $from] + [lindex $quarter_ys $to]) / 2.0}]
+  for {set k $from} {$k <= $to} {incr k} {
+    lappend half_of [expr {[llength $half_y] - 1}]
+  }
 }
 
 # Stand a buffer at the clock pin, so that the top's leaf buffer drives one input and not the 175 um run to the
@@ -301,7 +343,7 @@ set pin_net [clock_buffer clk_pin BUFx24_ASAP7_75t_SL [expr {$pin_x - 1.0}] [exp
 # for two halves of it behind a repeater. Runs are cut into pieces of at most 110 um. On run 10's placement, timed
 # on global routes before their repair, the repeater took the registers' mean from 380.4 to 370.9 ps and the latest
 # from 432.6 to 416.2 ps.
-set centre_y [expr {([lindex $half_y 0] + [lindex $half_y 1]) / 2.0}]
+set centre_y [expr {([lindex $half_y 0] + [lindex $half_y end]) / 2.0}]
 set run_from_y [expr {$core_top - 2.0}]
 set pieces [expr {int(ceil(abs($run_from_y - $centre_y) / 110.0))}]
 set run_net $pin_net
@@ -310,15 +352,14 @@ for {set piece 1} {$piece < $pieces} {incr piece} {
   set run_net [clock_buffer clk_run_$piece BUFx24_ASAP7_75t_SL $trunk_x $y $run_net]
 }
 set centre [clock_buffer clk_centre BUFx24_ASAP7_75t_SL $trunk_x $centre_y $run_net]
-set halves [list [clock_buffer clk_half_0 BUFx24_ASAP7_75t_SL $trunk_x [lindex $half_y 0] $centre] \
-  [clock_buffer clk_half_1 BUFx24_ASAP7_75t_SL $trunk_x [lindex $half_y 1] $centre]]
+set halves [lmap y $half_y index {0 1 2} {clock_buffer clk_half_$index BUFx24_ASAP7_75t_SL $trunk_x $y $centre}]
 set loads {}
 set tier_index 0
 set quarter_points {}
 foreach quarter $quarter_groups quarter_index {0 1 2 3 4 5 6 7} {
   lassign $quarter tiers x y
   set quarter_net [clock_buffer clk_quarter_$quarter_index BUFx24_ASAP7_75t_SL $x $y \
-    [lindex $halves [expr {$quarter_index / 4}]]]
+    [lindex $halves [lindex $half_of $quarter_index]]]
   lappend quarter_points [list $quarter_net $x $y]
   foreach tier $tiers {
     lassign $tier group x y
@@ -359,8 +400,9 @@ foreach net [$block getNets] {
 }
 puts "clock_pre: $trunk_nets trunk nets at twice the spacing"
 
-puts [format "clock_pre: %d tier drivers with %d to %d loads under 8 quarter buffers, halves at %.1f and %.1f um" \
-  $tier_index [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads] {*}$half_y]
+puts [format "clock_pre: %d tier drivers with %d to %d loads under 8 quarter buffers, halves at %.1f, %.1f and %.1f um\
+  over %d, %d and %d quarters, longest half span %.1f um" $tier_index [tcl::mathfunc::min {*}$loads] \
+  [tcl::mathfunc::max {*}$loads] {*}$half_y $first [expr {$second - $first}] [expr {8 - $second}] $longest]
 
 # Build a tree below each whole gate alone
 # The leaf groups need none, and the tree builder leaves unlisted nets as they are. Clusters of up to 30 sinks
