@@ -84,9 +84,12 @@ top-eco:
 # The constraints are read again on the extracted wires (ECO_SDC): top run 18's fix-up kept the reference register
 # of the clock tree step, and sign-off, measuring the routed tree, read hold -40.1 ps at SS on 14 input paths of the
 # snoop and egress ports that the flow read as met.
-TOP_FIXUP_ARGS = ECO_MAX_BUFFER_PERCENT=33 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=25 ECO_CLOCK_SLEW=65 \
+# The clock arrivals are balanced again on the extracted wires (ECO_CLOCK_BALANCE, flow/lib/eco_clock.tcl), and clock
+# drivers are sized or split from 60 ps at SS: sign-off read up to 113.6 ps at TT on 38 pins of top run 18, which the
+# fix-up, sizing from 65 ps, had left at up to 111.6 ps at SS behind a BUFx24.
+TOP_FIXUP_ARGS = ECO_MAX_BUFFER_PERCENT=33 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=25 ECO_CLOCK_SLEW=60 \
 	ECO_PIN_CUT_KEEPOUTS=1 ECO_PIN_CUT_MASTERS="ICG* NAND3x2* NOR3x2* FAx1* XOR2x1* XNOR2x1*" \
-	ECO_SDC=$(CURDIR)/constraints/wcc_top/flow.sdc
+	ECO_SDC=$(CURDIR)/constraints/wcc_top/flow.sdc ECO_CLOCK_BALANCE=1
 # TOP_FIXUP_INPUT names another input, such as a copy of a finished run's 5_route (fix-up and threshold-voltage
 # stage done), for a second fix-up on new constraints or new slice views.
 TOP_FIXUP_INPUT ?= 5_route_routed

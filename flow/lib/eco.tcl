@@ -329,6 +329,11 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SLEW]} {
   eco_clock_slew $::env(ECO_CLOCK_SLEW)
 }
 
+# ECO_CLOCK_BALANCE = 1 balances the routed top's clock arrivals again (eco_clock.tcl)
+if {[env_var_equals ECO_CLOCK_BALANCE 1]} {
+  source $::env(WCC_FLOW_LIB)/eco_clock.tcl
+}
+
 # ECO_SETUP_ARGS adds options to setup repair, for instance -skip_buffering.
 set setup_args {}
 if {[env_var_exists_and_non_empty ECO_SETUP_ARGS]} {

@@ -141,3 +141,20 @@ proc wcc::drop_pin_cut_keepouts {made} {
     odb::dbObstruction_destroy $obs
   }
 }
+
+# Return the least and greatest insertion delay of the slice, from the clk pin's min_clock_tree_path and
+# max_clock_tree_path arcs in a Liberty view of it
+proc wcc::slice_tree {lib_file} {
+  set channel [open $lib_file r]
+  set text [read $channel]
+  close $channel
+  set pattern {timing_type\s*:\s*TYPE\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp [string map [list TYPE $type] $pattern] $text -> value]} {
+      error "wcc::slice_tree: no $type arc on clk in $lib_file"
+    }
+    lappend delays $value
+  }
+  return $delays
+}

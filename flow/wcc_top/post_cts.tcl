@@ -14,23 +14,8 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
-# Read the slice's insertion delay from the clk pin's min_clock_tree_path and max_clock_tree_path arcs
-# The slice's flops are taken at the middle of that range, because the view gives no mean.
-proc read_slice_tree {lib_file} {
-  set channel [open $lib_file r]
-  set text [read $channel]
-  close $channel
-  set pattern {timing_type\s*:\s*TYPE\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}
-  set delays {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp [string map [list TYPE $type] $pattern] $text -> value]} {
-      error "post_cts.tcl: no $type arc on clk in $lib_file"
-    }
-    lappend delays $value
-  }
-  return $delays
-}
-set slice_tree [read_slice_tree $::env(SLICE_LIB_SLOW)]
+# The slice's flops are taken at the middle of the view's insertion delay, because the view gives no mean.
+set slice_tree [wcc::slice_tree $::env(SLICE_LIB_SLOW)]
 set slice_latency [expr {([lindex $slice_tree 0] + [lindex $slice_tree 1]) / 2.0}]
 puts [format "Slice insertion delay from %s: %.1f to %.1f ps, flops taken at %.1f ps" \
   [file tail $::env(SLICE_LIB_SLOW)] {*}$slice_tree $slice_latency]
