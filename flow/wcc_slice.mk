@@ -17,7 +17,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(SLICE_RTL),SLICE_RTL="$(SLICE_RTL)") \
 	$(if $(RTL_DIR),RTL_DIR="$(RTL_DIR)")
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-eco-fixup slice-eco-vt slice-final slice-abstract \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-eco-fixup slice-eco-pins slice-eco-vt slice-final slice-finish slice-abstract \
 	slice-check slice-clean
 
 slice-synth:
@@ -75,6 +75,20 @@ SLICE_FIXUP_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_C
 	ECO_SDC=$(SLICE_ROOT)/constraints/wcc_slice/flow.sdc
 slice-eco-fixup:
 	$(call eco_fixup,$(SLICE_RESULTS),$(SLICE_ORFS) $(SLICE_FIXUP_ARGS),$(SLICE_WORK)/logs/asap7/wcc_slice/base/5_5_fixup.log,5_route_routed)
+
+# A second fix-up on a finished slice's threshold-voltage output (5_route, copied to 5_route_vt): the pins get the
+# shapes of the position file, and setup is repaired by sizing alone, before the threshold-voltage stage runs
+# again. Slice run 16 placed its pins with place_pin, one of them a track off the top's slice master, and ended
+# 1.6 ps short of setup at SS on one endpoint after the threshold-voltage stage.
+SLICE_PINS_ARGS = ECO_PIN_POSITIONS=$(SLICE_ROOT)/flow/wcc_slice/pin_positions.tcl ECO_SETUP=1 \
+	ECO_SETUP_ARGS="-skip_buffering -skip_gate_cloning -skip_buffer_removal"
+slice-eco-pins:
+	cd $(SLICE_RESULTS) && cp 5_route.odb 5_route_vt.odb && cp 5_route.sdc 5_route_vt.sdc
+	$(call eco_fixup,$(SLICE_RESULTS),$(SLICE_ORFS) $(SLICE_FIXUP_ARGS) $(SLICE_PINS_ARGS),$(SLICE_WORK)/logs/asap7/wcc_slice/base/5_5_fixup.log,5_route_vt)
+
+# Fill, final report and GDS from the saved 5_route, after an ECO stage run by hand
+slice-finish:
+	$(SLICE_ORFS) do-finish do-gds
 
 # Setup repair by threshold voltage on the fixed-up database (flow/eco.mk), with no routing. In slice run 15b it took
 # setup at SS from -59.6 to +3.2 ps with 895 cells made SLVT.

@@ -85,6 +85,14 @@ if {[env_var_exists_and_non_empty ECO_SDC]} {
 }
 eco_report "routed"
 
+# ECO_PIN_POSITIONS names a pin position file (scripts/slice_pin_positions.tcl) whose shapes replace the pins' own,
+# ahead of routing; every wire is routed again below, so the nets reach the pins where they now stand
+if {[env_var_exists_and_non_empty ECO_PIN_POSITIONS]} {
+  source $::env(WCC_FLOW_LIB)/wcc_flow.tcl
+  source $::env(ECO_PIN_POSITIONS)
+  puts "eco: pin shapes set from $::env(ECO_PIN_POSITIONS)"
+}
+
 # Record every instance's master and place and every net's pins, to find the wires to tear up afterwards
 set before_inst [dict create]
 foreach inst [$block getInsts] {

@@ -158,3 +158,28 @@ proc wcc::slice_tree {lib_file} {
   }
   return $delays
 }
+
+# Pin shapes from a position file (scripts/slice_pin_positions.tcl): the file names its database units, and each
+# wcc::pin_box gives one pin its one box, replacing any shape that the pin had
+proc wcc::pin_units {units} {
+  set here [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {$units != $here} {
+    error "wcc::pin_units: the position file is in $units units a micron, this database in $here"
+  }
+}
+proc wcc::pin_box {name layer x1 y1 x2 y2} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "wcc::pin_box: no pin $name"
+  }
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    error "wcc::pin_box: no layer $layer"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $tech_layer $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
+}

@@ -12,18 +12,19 @@ set banks [wcc::sram_banks]
 set span_left [wcc::um [[[dict get $banks 0] getBBox] xMax]]
 set span_right [wcc::um [[[dict get $banks 1] getBBox] xMin]]
 
-# Put the clock at the middle of the north edge, where the top's tree reaches the slice
-place_pin -pin_name clk -layer M5 -location [list $middle $die_top] -pin_size {0.024 0.4} \
-  -force_to_die_boundary
-
 # Keep the pins where the top was laid out against them
 # Each slice run used to place its own pins inside the groups below, so a new slice run moved pins by up to a few um
-# and the top had to be laid out again. With a position file the pins stay put, and a new slice drops into the top.
+# and the top had to be laid out again. With a position file the pins keep the exact shapes of the slice master in
+# the top's layout, and a new slice drops into the top.
 if {[env_var_exists_and_non_empty WCC_PIN_POSITIONS]} {
   source $::env(WCC_PIN_POSITIONS)
   puts "pins: [llength [$block getBTerms]] pins from [file tail $::env(WCC_PIN_POSITIONS)]"
   return
 }
+
+# Put the clock at the middle of the north edge, where the top's tree reaches the slice
+place_pin -pin_name clk -layer M5 -location [list $middle $die_top] -pin_size {0.024 0.4} \
+  -force_to_die_boundary
 
 # Group the other pins by function, west to east as the top's strip meets them
 set groups {
