@@ -17,7 +17,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(SLICE_RTL),SLICE_RTL="$(SLICE_RTL)") \
 	$(if $(RTL_DIR),RTL_DIR="$(RTL_DIR)")
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-eco-fixup slice-eco-pins slice-eco-vt slice-final slice-finish slice-abstract \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-eco-fixup slice-pins slice-eco-skew slice-eco-vt slice-final slice-finish slice-abstract \
 	slice-check slice-clean
 
 slice-synth:
@@ -76,15 +76,26 @@ SLICE_FIXUP_ARGS = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_C
 slice-eco-fixup:
 	$(call eco_fixup,$(SLICE_RESULTS),$(SLICE_ORFS) $(SLICE_FIXUP_ARGS),$(SLICE_WORK)/logs/asap7/wcc_slice/base/5_5_fixup.log,5_route_routed)
 
-# A second fix-up on a finished slice's threshold-voltage output (5_route, copied to 5_route_vt): the pins get the
-# shapes of the position file, and setup is repaired by sizing alone, before the threshold-voltage stage runs
-# again. Slice run 16 placed its pins with place_pin, one of them a track off the top's slice master, and ended
-# 1.6 ps short of setup at SS on one endpoint after the threshold-voltage stage.
-SLICE_PINS_ARGS = ECO_PIN_POSITIONS=$(SLICE_ROOT)/flow/wcc_slice/pin_positions.tcl ECO_SETUP=1 \
-	ECO_SETUP_ARGS="-skip_buffering -skip_gate_cloning -skip_buffer_removal"
-slice-eco-pins:
+# Pin shapes from the position file on a finished slice's threshold-voltage output (5_route, copied to 5_route_vt),
+# with only the nets of pins that moved clear of their old shape routed again (flow/lib/eco_pins.tcl). Slice run 16
+# placed its pins with place_pin, the clk pin one track off the top's slice master. A second fix-up that routed
+# every wire again to set the pins (run 16b, with 0a1d30b) took routed setup at SS from -1.6 to -12.7 ps.
+ECO_PINS_SCRIPT := $(SLICE_ROOT)/flow/lib/eco_pins.tcl
+slice-pins:
 	cd $(SLICE_RESULTS) && cp 5_route.odb 5_route_vt.odb && cp 5_route.sdc 5_route_vt.sdc
-	$(call eco_fixup,$(SLICE_RESULTS),$(SLICE_ORFS) $(SLICE_FIXUP_ARGS) $(SLICE_PINS_ARGS),$(SLICE_WORK)/logs/asap7/wcc_slice/base/5_5_fixup.log,5_route_vt)
+	ECO_INPUT=5_route_vt ECO_OUTPUT=5_route ECO_PIN_POSITIONS=$(SLICE_ROOT)/flow/wcc_slice/pin_positions.tcl \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(ECO_PINS_SCRIPT) RUN_LOG_NAME_STEM=5_7_pins
+	grep -q "eco_pins: pins set" $(SLICE_WORK)/logs/asap7/wcc_slice/base/5_7_pins.log
+	cd $(SLICE_RESULTS) && sha1sum 5_route.odb > eco.sha1
+
+# Setup repair by clock skew on 5_route (flow/lib/eco_skew.tcl): slower threshold voltage on the delay buffers and
+# leaf driver of a capturing register that is short of setup, with no wire changed; it reads 5_route.spef.
+ECO_SKEW_SCRIPT := $(SLICE_ROOT)/flow/lib/eco_skew.tcl
+slice-eco-skew:
+	cd $(SLICE_RESULTS) && test -f 5_route.odb
+	ECO_INPUT=5_route ECO_OUTPUT=5_route $(SLICE_ORFS) run RUN_SCRIPT=$(ECO_SKEW_SCRIPT) RUN_LOG_NAME_STEM=5_8_skew
+	grep -q "eco_skew: after the swaps" $(SLICE_WORK)/logs/asap7/wcc_slice/base/5_8_skew.log
+	cd $(SLICE_RESULTS) && sha1sum 5_route.odb > eco.sha1
 
 # Fill, final report and GDS from the saved 5_route, after an ECO stage run by hand
 slice-finish:

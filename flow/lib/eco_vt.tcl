@@ -127,3 +127,9 @@ report_state "after the swaps"
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+
+# Only masters were swapped, so the parasitics read above still describe the written database: when it replaces
+# its input, the parasitics file is dated with it, so that the next stage of this kind takes it
+if {$::env(ECO_OUTPUT) eq $::env(ECO_INPUT)} {
+  file mtime $spef [file mtime $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb]
+}
