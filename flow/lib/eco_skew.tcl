@@ -13,18 +13,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set_propagated_clock [all_clocks]
 
-set spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb]} {
-  error "eco_skew: no parasitics extracted from $::env(ECO_INPUT).odb ($spef)"
-}
-set scenes {}
-foreach scene [sta::scenes] {
-  if {[llength [info commands $scene]]} {
-    set scene [$scene name]
-  }
-  lappend scenes $scene
-  read_spef -corner $scene $spef
-}
+source $::env(WCC_FLOW_LIB)/wcc_flow.tcl
+lassign [wcc::read_input_parasitics eco_skew] spef scenes
 set setup_floor [expr {[info exists ::env(ECO_SKEW_SETUP_FLOOR)] ? $::env(ECO_SKEW_SETUP_FLOOR) : 5}]
 set hold_floor [expr {[info exists ::env(ECO_SKEW_HOLD_FLOOR)] ? $::env(ECO_SKEW_HOLD_FLOOR) : 8}]
 # Endpoints under ECO_SKEW_TARGET ps of setup are taken, so that sign-off's own extraction has some room

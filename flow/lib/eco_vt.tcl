@@ -10,18 +10,8 @@ set_propagated_clock [all_clocks]
 # Read the parasitics that the stage before extracted from this database, for every corner
 # Extracting here is not an option: a database written after extract_parasitics read 28,214 router markers in a
 # 13 x 15 um box of slice run 15 (shorts, rect-only and spacing) where the same database before it read none.
-set spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
-if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb]} {
-  error "eco_vt: no parasitics extracted from $::env(ECO_INPUT).odb ($spef)"
-}
-set scenes {}
-foreach scene [sta::scenes] {
-  if {[llength [info commands $scene]]} {
-    set scene [$scene name]
-  }
-  lappend scenes $scene
-  read_spef -corner $scene $spef
-}
+source $::env(WCC_FLOW_LIB)/wcc_flow.tcl
+lassign [wcc::read_input_parasitics eco_vt] spef scenes
 
 # Settings: the threshold voltages to leave (most to least), the one to take, and the hold to keep at the fast corner
 set from_vts [expr {[info exists ::env(ECO_VT_FROM)] ? $::env(ECO_VT_FROM) : "R L"}]

@@ -183,3 +183,21 @@ proc wcc::pin_box {name layer x1 y1 x2 y2} {
   odb::dbBox_create $bpin $tech_layer $x1 $y1 $x2 $y2
   $bpin setPlacementStatus FIRM
 }
+
+# Read the parasitics extracted from ECO_INPUT.odb (ECO_INPUT.spef, no older than the database) for every corner,
+# and return the file and the corners' names; label names the calling stage in the error
+proc wcc::read_input_parasitics {label} {
+  set spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb]} {
+    error "$label: no parasitics extracted from $::env(ECO_INPUT).odb ($spef)"
+  }
+  set scenes {}
+  foreach scene [sta::scenes] {
+    if {[llength [info commands $scene]]} {
+      set scene [$scene name]
+    }
+    lappend scenes $scene
+    read_spef -corner $scene $spef
+  }
+  return [list $spef $scenes]
+}
