@@ -17,7 +17,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(SLICE_RTL),SLICE_RTL="$(SLICE_RTL)") \
 	$(if $(RTL_DIR),RTL_DIR="$(RTL_DIR)")
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-eco-fixup slice-pins slice-eco-skew slice-eco-vt slice-final slice-finish slice-abstract \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-eco-fixup slice-pins slice-eco-move slice-eco-skew slice-eco-vt slice-final slice-finish slice-abstract \
 	slice-check slice-clean
 
 slice-synth:
@@ -86,6 +86,18 @@ slice-pins:
 	ECO_INPUT=5_route_vt ECO_OUTPUT=5_route ECO_PIN_POSITIONS=$(SLICE_ROOT)/flow/wcc_slice/pin_positions.tcl \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(ECO_PINS_SCRIPT) RUN_LOG_NAME_STEM=5_7_pins
 	grep -q "eco_pins: pins set" $(SLICE_WORK)/logs/asap7/wcc_slice/base/5_7_pins.log
+	cd $(SLICE_RESULTS) && sha1sum 5_route.odb > eco.sha1
+
+# Move named cells on 5_route (flow/lib/eco_move.tcl), with only their nets routed again: SLICE_MOVES lists
+# "instance dx dy" in um. Slice run 16c moved its quarter clock buffer clk_quarter_5 out of the mask bank's grid halo,
+# whose rows have no via from the rails to the straps (sign-off read 1.127% of static drop on VSS there).
+ECO_MOVE_SCRIPT := $(SLICE_ROOT)/flow/lib/eco_move.tcl
+SLICE_MOVES ?= clk_quarter_5 0 2.16
+slice-eco-move:
+	cd $(SLICE_RESULTS) && cp 5_route.odb 5_route_premove.odb && cp 5_route.sdc 5_route_premove.sdc
+	ECO_INPUT=5_route_premove ECO_OUTPUT=5_route ECO_MOVES="$(SLICE_MOVES)" \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(ECO_MOVE_SCRIPT) RUN_LOG_NAME_STEM=5_9_move
+	grep -q "eco_move: parasitics of" $(SLICE_WORK)/logs/asap7/wcc_slice/base/5_9_move.log
 	cd $(SLICE_RESULTS) && sha1sum 5_route.odb > eco.sha1
 
 # Setup repair by clock skew on 5_route (flow/lib/eco_skew.tcl): slower threshold voltage on the delay buffers and

@@ -60,8 +60,8 @@ foreach bterm [$block getBTerms] {
 puts "eco_pins: $changed pin shapes changed, [llength $moved] moved clear of their old shape: $moved"
 global_route -end_incremental -verbose
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_pins_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+set retries [wcc::detailed_route_retry [list -output_drc $::env(REPORTS_DIR)/5_route_pins_drc.rpt -verbose 1] 8]
+puts "eco_pins: detailed routing done after $retries nets taken off for DRT-1231"
 set unrouted 0
 foreach name $moved {
   set net [[$block findBTerm $name] getNet]

@@ -201,3 +201,33 @@ proc wcc::read_input_parasitics {label} {
   }
   return [list $spef $scenes]
 }
+
+# Detailed routing around the wires already in place, again after each stop on a pin without an access point
+# (DRT-1231): the wires of that pin's net are taken off too, up to tries times. Slice run 16's pin ECO stopped
+# this way on the scan enable of a register that it had not touched.
+proc wcc::detailed_route_retry {args tries} {
+  set block [ord::get_db_block]
+  for {set try 0} {$try <= $tries} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return $try
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+      error "wcc::detailed_route_retry: $message"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "wcc::detailed_route_retry: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "wcc::detailed_route_retry: $pin has no access point and no wire to take off"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "wcc::detailed_route_retry: $pin has no access point, wires of [$net getName] taken off, routing again"
+  }
+  error "wcc::detailed_route_retry: still stopping after $tries tries"
+}
