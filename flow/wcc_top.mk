@@ -14,7 +14,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-constraints top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-fixup top-eco-vt top-check top-power-sources top-clean
+.PHONY: top-synth top-constraints top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-fixup top-eco-vt top-eco-hold top-check top-power-sources top-clean
 
 # Set TOP_DO=do- to run one stage on the saved databases, without make remaking the stages before it, for example
 # after an edit of config.mk, which the flow counts as a synthesis input
@@ -95,6 +95,18 @@ TOP_FIXUP_ARGS = ECO_MAX_BUFFER_PERCENT=33 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 
 TOP_FIXUP_INPUT ?= 5_route_routed
 top-eco-fixup:
 	$(call eco_fixup,$(TOP_RESULTS),$(TOP_ORFS) $(TOP_FIXUP_ARGS),$(TOP_WORK)/logs/asap7/wcc_top/base/5_5_fixup.log,$(TOP_FIXUP_INPUT))
+
+# Hold repair on 5_route with only the touched nets routed again (flow/lib/eco_hold.tcl), after the threshold-voltage
+# stage; the final steps then run again (TOP_FINISH with TOP_DO=do-)
+ECO_HOLD_SCRIPT := $(CURDIR)/flow/lib/eco_hold.tcl
+TOP_HOLD_MARGIN ?= 10
+top-eco-hold:
+	cd $(TOP_RESULTS) && cp -p 5_route.odb 5_route_prehold.odb && cp -p 5_route.sdc 5_route_prehold.sdc && \
+		cp -p 5_route.spef 5_route_prehold.spef
+	ECO_INPUT=5_route_prehold ECO_OUTPUT=5_route ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_ORFS) run \
+		RUN_SCRIPT=$(ECO_HOLD_SCRIPT) RUN_LOG_NAME_STEM=5_7_hold
+	grep -q "eco_hold: after the repair" $(TOP_WORK)/logs/asap7/wcc_top/base/5_7_hold.log
+	cd $(TOP_RESULTS) && sha1sum 5_route.odb > eco.sha1
 
 top-check: top-place
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_CONFIG=$(TOP_CONFIG) \

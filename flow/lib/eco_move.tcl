@@ -56,6 +56,11 @@ dict for {name net} $nets {
 }
 puts "eco_move: [llength $named] cells moved by hand, $moved cells in new places, [dict size $nets] nets to route again"
 global_route -end_incremental -verbose
+# The slice's clock trunk nets keep their rule of twice the spacing from the clock tree step. Routing around the
+# wires in place, the router then read 51 spacing markers between those nets' M2 pin stubs and the rails (which the
+# full routing had passed), and spent 60 iterations on them; the wires already in place keep their spacing, and a
+# trunk net routed again here takes the default rule.
+puts "eco_move: non-default rule taken off [wcc::drop_ndrs] nets"
 set retries [wcc::detailed_route_retry [list -output_drc $::env(REPORTS_DIR)/5_route_move_drc.rpt -verbose 1] 8]
 puts "eco_move: detailed routing done after $retries nets taken off for DRT-1231"
 set unrouted 0

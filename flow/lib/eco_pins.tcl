@@ -60,6 +60,11 @@ foreach bterm [$block getBTerms] {
 puts "eco_pins: $changed pin shapes changed, [llength $moved] moved clear of their old shape: $moved"
 global_route -end_incremental -verbose
 
+# The slice's clock trunk nets keep their rule of twice the spacing from the clock tree step. Routing around the
+# wires in place, the router then read 51 spacing markers between those nets' M2 pin stubs and the rails (which the
+# full routing had passed), and spent 60 iterations on them; the wires already in place keep their spacing, and a
+# trunk net routed again here takes the default rule.
+puts "eco_pins: non-default rule taken off [wcc::drop_ndrs] nets"
 set retries [wcc::detailed_route_retry [list -output_drc $::env(REPORTS_DIR)/5_route_pins_drc.rpt -verbose 1] 8]
 puts "eco_pins: detailed routing done after $retries nets taken off for DRT-1231"
 set unrouted 0
