@@ -121,12 +121,15 @@ slice-eco-vt:
 # Route, keep the router's database, fix it up and close setup by threshold voltage, then fill, final report and GDS
 # The repair round (slice-eco) is left out: in slice run 15 it took routed setup at SS from -58.4 to -89.1 ps, where
 # its repair had estimated +0.2 ps, and run 15b, with the fix-up and the threshold-voltage stage on the router's
-# database, reached +3.2 ps.
+# database, reached +3.2 ps. The clock-skew stage follows the threshold-voltage stage; on slice run 16 it took the
+# last endpoints from -1.6 to +0.7 ps (run 16c). The pin and move stages are not part of it: the pins now come from
+# the position file exactly, and a move names cells of one placement.
 slice-final:
 	$(SLICE_ORFS) $(SLICE_DO)route
 	cd $(SLICE_RESULTS) && cp 5_route.odb 5_route_routed.odb && cp 5_route.sdc 5_route_routed.sdc
 	$(MAKE) --no-print-directory slice-eco-fixup
 	$(MAKE) --no-print-directory slice-eco-vt
+	$(MAKE) --no-print-directory slice-eco-skew
 	$(SLICE_ORFS) $(SLICE_DO)finish $(if $(SLICE_DO),do-gds)
 
 # Write the slice's LEF and one Liberty view a corner, each corner in a session of its own

@@ -30,6 +30,10 @@ Run    Netlist                Stage        WNS (ps)  TNS (ps)    Hold   Overflow
        beat; round; void
 15b    fix-up and VT on the   6 extracted  +3.2      0.0         -4.3   0                   0    20,328       slice_15_routed.rst
        router's database
+16     short gate groups,     6 extracted  -1.6      n/a         +12.0  0                   0    n/a          slice_16_routed.rst
+       three halves, VT
+16b    second fix-up, pins    6 extracted  -10.3     n/a         +11.8  0                   0    n/a          slice_16_routed.rst
+16c    pins, move, skew ECOs  6 extracted  +0.68     0.0         +11.2  0                   0    n/a          slice_16_routed.rst
 =====  =====================  ===========  ========  ==========  =====  ==================  ===  ===========  ===============================
 
 Area is every placed instance, SRAMs included, over a core of 33,615 um2 (run 01), 35,585 um2 (run 02),
@@ -86,10 +90,15 @@ Run    Netlist                      Stage            WNS (ps)  TNS (ps)    Hold 
 16     clocks on M6-M7, margins     6 extracted      -21.2     -108.9      -0.2   0                      0    n/a          top_16_routed.rst
 17     port floor, every net again  6 extracted      -67.3     -2,172.2    -7.6   0                      0    n/a          top_17_routed.rst
 18     in-flight enables, no round  6 extracted      +0.76     0.0         +8.74  0                      0    n/a          top_18_routed.rst
+19     second fix-up on run 18      6 extracted      +0.37     0.0         -6.17  0                      0    n/a          top_19_routed.rst
+20     fix-up with clock balance    killed (memory)  n/a       n/a         n/a    n/a                    n/a  n/a          top_19_routed.rst
 =====  ===========================  ===============  ========  ==========  =====  =====================  ===  ===========  ==========================
 
 Top run 18 is read in the flow's final report after its fix-up and threshold-voltage stage; its routed database
-read -51.0 ps of setup and -39.0 ps of hold at FF, and it has no sign-off run yet.
+read -51.0 ps of setup and -39.0 ps of hold at FF; sign-off run 09 read hold -40.1 ps at SS on input paths, where
+the flow's reference register for the port budgets differed from sign-off's. Top run 19 is read in the flow's final
+report; sign-off run 10 reads it with slice run 16c. Slice runs 16 to 16c are read in the flow's final report
+(hold at FF from the last ECO stage's own extraction); sign-off run 10 read slice run 16c at +0.68 ps and +11.2 ps.
 
 Top area is the standard cells alone: in a logic strip of 800 x 43 um above eight slices for runs 01 and 02, and in
 a strip of 45.5 um with ends of 151 um beside six slices for run 03. From run 05 the slice is 102.816 x 351 um and
@@ -174,6 +183,10 @@ CI, ``bash .ci/run`` (004a484)             every step passed, 28 minutes (1,692 
                                            slice placed with pins from the position file,
                                            clean clone, empty HOME, over the 20-minute
                                            aim
+CI, ``bash .ci/run`` (094f4ac)             every step passed, 28 minutes (1,672 s) beside  this table
+                                           the levels' ECO runs, clean clone, empty HOME,
+                                           bare environment; slice pins set by the
+                                           position file through the database
 =========================================  ==============================================  ===========================
 
 Sign-off
@@ -225,4 +238,11 @@ Run                                                    Result                   
                                                        and clocks open)
 slice checks, slice run 15b                            scan, chains, MBIST, SLVT and the pin via check     signoff_08.rst
                                                        pass; flat timing and clock tree not run
+``signoff`` whole, top run 18, slice run 16b           top OPEN (25 pass; hold on input paths, clocks,     signoff_09.rst
+                                                       electrical, levels); slice FAIL (24 pass; ir
+                                                       1.127%; clocks failed only on its stale row;
+                                                       slack -10.3 ps open)
+``make checks-clock-tree``, slice 14, top 18           FAIL: latest sink 613.8 ps, spread 148.0 ps at SS   signoff_09.rst
+``signoff`` whole, slice run 16c and top run 19        slice PASS (27 pass); top: see signoff_10.rst       signoff_10.rst
+slice checks, slice run 16c                            scan, chains, MBIST and the pin via check pass      slice_16_routed.rst
 =====================================================  ==================================================  ==================

@@ -1,0 +1,50 @@
+Sign-off run 10: slice run 16c and top run 19
+=============================================
+
+``signoff run signoff/LEVEL.toml --record`` (signoff 1.6d) ran every check, in the four modes at the slow, typical
+and fast corners. ``runs/signoff.csv`` holds the figures that ``--record`` wrote.
+
+wcc_slice: slice run 16c
+------------------------
+
+Database: slice run 16c's final layout (runs/slice_16_routed.rst; RTL of c2ef170, flow of d664b03 and 094f4ac),
+with no slice row in ``signoff/pending`` (the rows of slice run 15b, on hold and clock slew, removed first: run 16b
+had shown clock slew within its limit). ``-j 6``, 19 minutes. Verdict: ``SIGNOFF PASS wcc_slice: 27 passed; not
+applicable: frozen, antenna, rebuilt, levels, goals, faults, record``.
+
+===========  ======  =================================================================================
+Check        Result  Figure
+===========  ======  =================================================================================
+slack        pass    setup +0.68 ps at SS, +83.6 ps at TT, +125.1 ps at FF; hold +31.8, +21.9 and +11.2 ps
+                     at SS, TT and FF
+clocks       pass    worst register clock pin slew 46.9 ps at TT; port skew 42.0 ps against 50 ps
+ir           pass    0.46% (3.2 mV) against 1.0% (run 16b: 1.127%, before ``clk_quarter_5`` moved)
+electrical   pass    no pin over its slew or capacitance limit
+power        pass    63.4 mW on the workload at TT, 9.1 mW of it in the clock tree
+routing,     pass    0 router violations, 762,093 um of signal wire; lvs and drc pass (drc on the windows
+lvs, drc             that the command drew)
+rtl          pass    6 of 6 items
+mutants      pass    30 of 30 over all modules, 18 of 20 in control logic
+others       pass    lock, design, size, structure, placement, grid, equiv, macros, coverage, bench,
+                     crossings, parasitics, corners, gatesim, exceptions, constrained, sdc
+===========  ======  =================================================================================
+
+wcc_top: top run 19
+-------------------
+
+Database: top run 19's final layout (runs/top_19_routed.rst; RTL of c2ef170, fix-up flow of 3ec39d7), its GDS
+merged again with slice run 16c's, and the views of slice run 16c.
+
+A first run of the checks that pending rows name, ``signoff run signoff/wcc_top.toml --only
+slack,clocks,electrical,levels`` (13 minutes, ``-j 8``, ``build/signoff/top_quick``), with the rows of 30198dd,
+read ``SIGNOFF FAIL``: levels failed only because nothing failed under its row any more (the slice's own run now
+reads PASS), and slack, clocks and electrical were open:
+
+* slack: setup met at every corner (+0.37 ps at SS); hold -5.0 ps at FF on 9 of 17,581 endpoints, scan inputs
+  inside collector hop 2 (worst ``g_collect[2].u_hop/u_stage/g_entry[0].stored[18]/SI``); no input path misses;
+* clocks: clock slew 62.2 ps at TT against 60 ps at 7 register clock pins (worst ``u_mbist/start_seen``);
+* electrical: 5 pins over the 320 ps slew limit at SS (worst 328.0 ps at ``wire2569/A``) and 3 output pins over
+  the 23.04 fF capacitance limit at every corner (worst 26.5 fF at ``g_spine[1].u_hop/u_stage/_1540_/Y``).
+
+The pending rows were rewritten to those figures and the levels row removed, and the whole run was started on
+the same database; it was still running when this record was first written.
