@@ -48,3 +48,23 @@ reads PASS), and slack, clocks and electrical were open:
 
 The pending rows were rewritten to those figures and the levels row removed, and the whole run was started on
 the same database; it was still running when this record was first written.
+
+Project checks
+--------------
+
+``make checks CHECKS_DIR=build/checks_final`` on slice run 16c and top run 19 (at 1a771c7; the check scripts
+are unchanged since): the four-state reset (10 of 10 control outputs known over 699 cycles, RTL and netlists),
+scan shift through all 16 slice chains and all 112 chains of the whole design (longest 554), the chain tables
+(every one of 8,859 slice and 7,605 top flops on exactly one chain), the SLVT share (11.5% of 356,419 cells),
+MBIST on the netlists (9 SRAMs in 2,566 cycles, 54 in 2,570) and the pin via check (40,275 and 30,878 pin cuts)
+pass. Two fail:
+
+* flat timing across both levels: every path across the slice boundary meets in every mode and corner (top to
+  slice setup +15.1 ps at SS and hold +5.1 ps at FF, slice to top +121.3 ps and +55.2 ps); setup meets everywhere
+  (+0.4 ps at SS); hold misses by 5.0 ps at FF (TNS -12.7 ps) on the top's own scan inputs in collector hop 2;
+* the clock tree: at SS the slice clk pins arrive at 186.2 to 225.8 ps, slice flops at 484.4 to 597.0 ps, slice
+  SRAM pins at 452.1 to 527.1 ps and top flops at 469.8 to 613.5 ps; the latest sink is 613.5 ps at
+  ``g_collect[2].u_hop/u_stage/g_entry[0].stored[287]`` against 600 ps, and the spread over flops and SRAM pins
+  is 161.4 ps at SS and 124.0 ps at FF against 100 ps. The fix-up's three clock net splits did not move that
+  register's arrival.
+

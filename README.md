@@ -33,9 +33,10 @@ fix-ups now read the constraints again on the extracted wires, so the port budge
 that sign-off takes. A clock balance on the routed top (`flow/lib/eco_clock.tcl`) is written and part of the top's
 fix-up, but its one run (top run 20) was killed for memory during routing, so it has not been judged.
 
-The clock tree across both levels does not meet the specification: on slice run 14 and top run 18 the latest sink
-arrives 613.8 ps after the port at SS against 600 ps and the spread over flops and SRAM pins is 148.0 ps against
-100 ps (runs/signoff_09.rst). The slice's own tree takes 312 to 371 ps at the tree step of slice run 16, against the
+The clock tree across both levels does not meet the specification: on slice run 16c and top run 19 the latest sink
+arrives 613.5 ps after the port at SS against 600 ps (a collector hop register), and the spread over flops and SRAM
+pins is 161.4 ps at SS and 124.0 ps at FF against 100 ps (`make checks`). Flat timing across both levels meets at
+every path across the boundary; inside the top, hold at FF misses by 5.0 ps on the 9 scan inputs named above. The slice's own tree takes 312 to 371 ps at the tree step of slice run 16, against the
 280 ps of review finding 11, which is not met.
 
 The RTL is frozen at c46334d (specification, section RTL freeze). After the freeze an RTL change needs a reason from
@@ -61,9 +62,9 @@ runs/signoff_09.rst and runs/signoff_10.rst say which pending rows each run read
 | Scan | every flop on a chain, at most 600 a chain, 16 a slice | slice run 16c: 16 chains, longest 554, all 8,859 flops, shift simulation through all 16; top run 19: 16 chains, all 7,605 flops; shift simulation through all 112 chains of slice run 16c and top run 19 | `make checks` on slice run 16c and top run 19 (1a771c7) | met |
 | Four-state reset | no control output unknown after reset | 10 of 10 known over 699 cycles, on the RTL and on the routed netlists | `make checks-reset-rtl`, `checks-reset-netlist` on slice run 16c and top run 19 (1a771c7) | met |
 | Port budgets | top as locked; slice 640 ps outside | SDC by mode at both levels; sign-off's sdc, constrained and exceptions checks pass at both levels | sign-off run 07 (slice run 14 and top run 17 at 4e5244c) | met (constraints) |
-| Insertion delay and skew | at most 600 ps, 100 ps across both levels, 280 ps a side | slice clk pins 208.6 to 237.6 ps; slice flops 504.7 to 608.2 ps; SRAM pins 489.3 to 551.6 ps; top flops 488.0 to 617.4 ps; latest sink 617.4 ps at SS (a collector hop register); spread over flops and SRAMs 129.5 ps (SS) and 139.4 ps (FF); sign-off's port skew within 50 ps at the top | `make checks-clock-tree` on slice run 14 and top run 17 (4e5244c); sign-off run 07 | open |
+| Insertion delay and skew | at most 600 ps, 100 ps across both levels, 280 ps a side | slice run 16c in top run 19, at SS: slice clk pins 186.2 to 225.8 ps; slice flops 484.4 to 597.0 ps; SRAM pins 452.1 to 527.1 ps; top flops 469.8 to 613.5 ps; latest sink 613.5 ps (a collector hop register); spread over flops and SRAMs 161.4 ps at SS and 124.0 ps at FF; the slice's own tree 312 to 371 ps at its tree step | `make checks-clock-tree` on slice run 16c and top run 19 (22001de); runs/slice_16_routed.rst | open |
 | Setup and hold, every mode, SS and FF, extracted | no negative slack | slice run 16c: met at every corner and mode (setup +0.68 ps at SS, hold +11.2 ps at FF); top run 19: setup met (+0.37 ps at SS), hold -5.0 ps at FF on 9 scan inputs in collector hop 2 (top run 18: hold -40.1 ps at SS on input paths) | sign-off run 10 (slice run 16c; top run 19 by its slack check alone, runs/signoff_10.rst), sign-off run 09 (top run 18) | met at the slice; open at the top |
-| Flat timing across both levels | meets | every path across the boundary meets in every mode and corner: top to slice setup +34.0 ps at SS and hold +0.2 ps at FF, slice to top +86.0 ps and +40.9 ps; inside the levels setup -69.2 ps at SS (slice) and hold -7.6 ps at FF (top) | `make checks-flat-timing` on slice run 14 and top run 17 (4e5244c) | open (inside the levels; the boundary reserve holds) |
+| Flat timing across both levels | meets | every path across the boundary meets in every mode and corner: top to slice setup +15.1 ps at SS and hold +5.1 ps at FF, slice to top +121.3 ps and +55.2 ps; setup meets everywhere (+0.4 ps at SS); hold -5.0 ps at FF inside the top (its 9 scan inputs in collector hop 2) | `make checks-flat-timing` on slice run 16c and top run 19 (22001de) | open (inside the top; the boundary reserve holds) |
 | Static IR drop | 1.0% slice, 2.0% top | slice run 16c 0.46% (3.2 mV) on VSS (run 16b: 1.127% before its quarter clock buffer left the mask bank's grid halo); top run 18 1.41% (9.9 mV, fed at 144 M8 points a rail, 50 um apart) | sign-off run 10 (slice run 16c), sign-off run 09 (top run 18) | met |
 | Routing, DRC, LVS, antennas, macro views | clean; the layout holds the macro views it was made with | slice run 16c and top run 18: 0 router violations; signoff routing and LVS (metal traced to pins, the kit has no LVS deck) pass; DRC passes on the windows that the command draws; no router V1 cut within 30 nm of a pin's own V1 cut (`make checks-pin-vias-*`: 40,275 pin cuts in slice run 16c, 30,878 in top run 19); the kit has no antenna rules; slice run 16c's LEF equals the slice master in the top's layout, and macros passes at both levels | sign-off runs 10 (slice run 16c) and 09 (top run 18); `make checks` (1a771c7) | met (on the windows drawn) |
 | Gate-level bench and netlist against RTL | bench passes on the netlists; final netlist matches the RTL | gatesim, equiv and rtl pass at both levels (rtl: slice run 16c 6 of 6 items; top run 18 7 of 7) | sign-off runs 10 (slice run 16c) and 09 (top run 18) | met |
