@@ -91,7 +91,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, ru
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, ... | the slice flow stage by stage, into `build/wcc_slice` |
 | `make top-synth`, `top-floorplan`, `top-place`, ... | the top flow stage by stage, into `build/flow_top` |
-| `make slice-eco-fixup`, `top-eco-fixup`, `slice-eco-vt`, `top-eco-vt` | the fix-up on a level's router database (clock drivers, slew, capacitance and hold on the incremental router, `flow/lib/eco.tcl`) and the threshold-voltage stage after it (`flow/lib/eco_vt.tcl`); `slice-final` and `top-route` run both before the final report. `make slice-eco` and `top-eco` run the older repair round, which routes every net again, and are left out of both |
+| `make slice-eco-fixup`, `top-eco-fixup`, `slice-eco-vt`, `top-eco-vt`, `slice-eco-skew` | the fix-up on a level's router database (clock drivers sized or split, slew, capacitance and hold on the incremental router, constraints read again on the extracted wires, and at the top the routed clock balance; `flow/lib/eco.tcl`, `eco_clock.tcl`), the threshold-voltage stage (`flow/lib/eco_vt.tcl`) and at the slice the clock-skew stage (`flow/lib/eco_skew.tcl`); `slice-final` and `top-route` run them before the final report. `make slice-pins`, `slice-eco-move` and `top-eco-hold` set pins, move named cells and repair hold with only the touched nets routed again; `make slice-eco` and `top-eco` run the older repair round, which routes every net again, and are left out |
 | `make checks` | the project's own checks: scan shift, chains, SLVT share, MBIST on the netlist, four-state reset, router V1 cuts beside pin cuts, flat timing and clock tree across both levels |
 | `make checks-selftest`, `make dft-selftest` | each own check and the chain table generator on its bad inputs, where each must fail |
 | `make dft-tables` | the scan chain tables of [doc/test.rst](doc/test.rst) from the latest databases |
