@@ -243,6 +243,10 @@ slice checks, slice run 15b                            scan, chains, MBIST, SLVT
                                                        1.127%; clocks failed only on its stale row;
                                                        slack -10.3 ps open)
 ``make checks-clock-tree``, slice 14, top 18           FAIL: latest sink 613.8 ps, spread 148.0 ps at SS   signoff_09.rst
-``signoff`` whole, slice run 16c and top run 19        slice PASS (27 pass); top: see signoff_10.rst       signoff_10.rst
+``signoff`` whole, slice run 16c and top run 19        slice PASS (27 pass); top OPEN (26 pass; slack,     signoff_10.rst
+                                                       clocks and electrical open; levels passes)
+``make checks``, slice run 16c and top run 19          scan, chains, SLVT, MBIST, reset, pin vias pass;    signoff_10.rst
+                                                       flat timing (hold inside the top) and the clock
+                                                       tree fail
 slice checks, slice run 16c                            scan, chains, MBIST and the pin via check pass      slice_16_routed.rst
 =====================================================  ==================================================  ==================

@@ -47,7 +47,27 @@ reads PASS), and slack, clocks and electrical were open:
   the 23.04 fF capacitance limit at every corner (worst 26.5 fF at ``g_spine[1].u_hop/u_stage/_1540_/Y``).
 
 The pending rows were rewritten to those figures and the levels row removed, and the whole run was started on
-the same database; it was still running when this record was first written.
+the same database (``-j 8``, 68 minutes, drc 63 of them). Verdict: ``SIGNOFF OPEN wcc_top (not signed off): 26
+passed; open: slack, clocks, electrical``, with the figures above under its rows.
+
+===========  ======  =================================================================================
+Check        Result  Figure or cause
+===========  ======  =================================================================================
+slack        open    setup +0.37 ps at SS; hold -5.0 ps at FF on 9 scan inputs in collector hop 2 (run 09,
+                     top run 18: -40.1 ps at SS on input paths)
+clocks       open    clock slew 62.2 ps at TT at 7 pins (run 09: 113.6 ps at 38); port skew 48.7 ps against
+                     50 ps
+electrical   open    5 slew pins at SS (worst 328.0 ps), 3 capacitance pins at every corner (worst 26.5 fF)
+levels       pass    the slice's own run (slice run 16c) reads PASS
+ir           pass    1.45% (10.1 mV) against 2.0%
+drc, lvs,    pass    0 router violations, 999,828 um of signal wire; macros passes with slice run 16c's
+routing,             LEF
+macros
+power        pass    405.9 mW on the workload at TT
+others       pass    lock, design, size, structure, bench, equiv, crossings, placement, coverage, gatesim,
+                     rtl (7 of 7 items), grid, parasitics, corners, mutants, exceptions, constrained, sdc,
+                     goals
+===========  ======  =================================================================================
 
 Project checks
 --------------
