@@ -32,7 +32,8 @@ others       pass    lock, design, size, structure, placement, grid, equiv, macr
 wcc_top: top run 19
 -------------------
 
-Database: top run 19's final layout (runs/top_19_routed.rst; RTL of c2ef170, fix-up flow of 3ec39d7), its GDS
+Database: top run 19's final layout (runs/top_19_routed.rst; RTL of c2ef170, fix-up flow of 3ec39d7; sign-off read
+the files of 22001de), its GDS
 merged again with slice run 16c's, and the views of slice run 16c.
 
 A first run of the checks that pending rows name, ``signoff run signoff/wcc_top.toml --only
@@ -72,8 +73,7 @@ others       pass    lock, design, size, structure, bench, equiv, crossings, pla
 Project checks
 --------------
 
-``make checks CHECKS_DIR=build/checks_final`` on slice run 16c and top run 19 (at 1a771c7; the check scripts
-are unchanged since): the four-state reset (10 of 10 control outputs known over 699 cycles, RTL and netlists),
+``make checks CHECKS_DIR=build/checks_final`` on slice run 16c and top run 19 (at 274229c): the four-state reset (10 of 10 control outputs known over 699 cycles, RTL and netlists),
 scan shift through all 16 slice chains and all 112 chains of the whole design (longest 554), the chain tables
 (every one of 8,859 slice and 7,605 top flops on exactly one chain), the SLVT share (11.5% of 356,419 cells),
 MBIST on the netlists (9 SRAMs in 2,566 cycles, 54 in 2,570) and the pin via check (40,275 and 30,878 pin cuts)
