@@ -187,6 +187,8 @@ CI, ``bash .ci/run`` (094f4ac)             every step passed, 28 minutes (1,672 
                                            the levels' ECO runs, clean clone, empty HOME,
                                            bare environment; slice pins set by the
                                            position file through the database
+CI, ``bash .ci/run`` (75bcc49)             every step passed, 27 minutes (1,642 s), clean  this table
+                                           clone, empty HOME, bare environment
 =========================================  ==============================================  ===========================
 
 Sign-off

@@ -69,7 +69,7 @@ runs/signoff_09.rst and runs/signoff_10.rst say which pending rows each run read
 | Routing, DRC, LVS, antennas, macro views | clean; the layout holds the macro views it was made with | slice run 16c and top run 19: 0 router violations; signoff routing and LVS (metal traced to pins, the kit has no LVS deck) pass; DRC passes on the windows that the command draws; no router V1 cut within 30 nm of a pin's own V1 cut (`make checks-pin-vias-*`: 40,275 pin cuts in slice run 16c, 30,878 in top run 19); the kit has no antenna rules; slice run 16c's LEF equals the slice master in the top's layout, and macros passes at both levels | sign-off run 10 (slice run 16c at 094f4ac, top run 19 at 22001de); `make checks` (274229c) | met (on the windows drawn) |
 | Gate-level bench and netlist against RTL | bench passes on the netlists; final netlist matches the RTL | gatesim, equiv and rtl pass at both levels (rtl: slice run 16c 6 of 6 items; top run 19 7 of 7) | sign-off run 10 (slice run 16c at 094f4ac, top run 19 at 22001de) | met |
 | Repair after routing | routed timing repaired by scripted stages | the router's database gets a fix-up (clock drivers sized, or split when already the largest, slew, capacitance and hold, constraints read again on the extracted wires), the threshold-voltage stage (`flow/lib/eco_vt.tcl`) and the clock-skew stage (`flow/lib/eco_skew.tcl`), the last two with no net routed again; stages that route only the nets they touch set pins (`eco_pins.tcl`), move cells (`eco_move.tcl`) and repair hold (`eco_hold.tcl`). Slice run 16: routed -90.9 ps, fix-up -87.0, threshold voltage -1.6, skew +0.7 ps at SS (run 16c). The top's routed clock balance (`eco_clock.tcl`) has not finished a run, and the hold stage left shorts on top run 19 | slice run 16c (flow of 3ec39d7, d664b03, 094f4ac), top run 19 (3ec39d7), top run 20 (4c2396a), hold ECO (8d391e1); runs/slice_16_routed.rst, runs/top_19_routed.rst | met at the slice; open at the top |
-| CI time | the README's test command from a clean clone in about 20 minutes | 28 minutes (1,672 s) beside the levels' ECO runs, every step passed, clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only | `bash .ci/run` at 094f4ac | open (over the aim) |
+| CI time | the README's test command from a clean clone in about 20 minutes | 27 minutes (1,642 s) at 75bcc49 with nothing else running, and 28 minutes (1,672 s) at 094f4ac beside the levels' ECO runs; every step passed, clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only | `bash .ci/run` at 75bcc49 and 094f4ac | open (over the aim) |
 | Sign-off | `SIGNOFF PASS` at both levels | slice run 16c `SIGNOFF PASS` (27 checks); top run 19 `SIGNOFF OPEN` (26 pass; slack, clocks and electrical open; levels passes) | sign-off run 10 (slice run 16c at 094f4ac, top run 19 at 22001de; runs/signoff_10.rst); top run 18 in sign-off run 09 (30198dd) | met at the slice; open at the top |
 
 The protocol models pass: the message model explores 10.1 million states and the pipeline model, which follows the
@@ -85,7 +85,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, ru
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` runs; 28 minutes (1,672 s) from a clean clone with an empty HOME at 094f4ac, over its 20-minute aim): locked limits, reference model tests, the four-state reset simulation, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
+| `make ci` | the test command (what `.ci/run` runs; 27 minutes (1,642 s) from a clean clone with an empty HOME at 75bcc49, over its 20-minute aim): locked limits, reference model tests, the four-state reset simulation, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
 | `make bench` | builds the testbench with Verilator and runs its eleven runs |
 | `make model-test` | the Python reference model's tests |
 | `make model` | the two Murphi protocol models (outside CI) |
