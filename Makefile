@@ -4,7 +4,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci ci-lock ci-function ci-coverage ci-mutants ci-model ci-reset ci-slice-place ci-early signoff help
+.PHONY: all ci ci-rtl ci-early-alone ci-lock ci-function ci-coverage ci-mutants ci-model ci-reset ci-slice-place ci-early signoff help
 
 all: help
 
@@ -61,7 +61,17 @@ ci-early: ci-slice-place
 	signoff run signoff/wcc_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/ci_slice_early
 	signoff run signoff/wcc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/ci_top_early
 
-ci: ci-lock ci-model ci-reset ci-function ci-coverage ci-mutants ci-early
+# The checks on RTL (four threads at most) run beside the slice's placement and the early checks (eight threads),
+# so that the two together keep within the machine's cores; each step writes its own folder, and each side runs its
+# own steps one at a time (-j 1).
+ci-rtl:
+	$(MAKE) --no-print-directory -j 1 ci-model ci-reset ci-function ci-coverage ci-mutants
+
+ci-early-alone:
+	$(MAKE) --no-print-directory -j 1 ci-early
+
+ci: ci-lock
+	$(MAKE) --no-print-directory -j 2 ci-rtl ci-early-alone
 	@echo "ci: every step passed"
 
 # Rebuild every level to GDS, then run signoff whole at both levels and the project's own checks
