@@ -14,7 +14,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-constraints top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-fixup top-eco-vt top-eco-hold top-check top-power-sources top-clean
+.PHONY: top-synth top-constraints top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-fixup top-eco-vt top-eco-hold top-eco-final top-check top-power-sources top-clean
 
 # Set TOP_DO=do- to run one stage on the saved databases, without make remaking the stages before it, for example
 # after an edit of config.mk, which the flow counts as a synthesis input
@@ -50,15 +50,17 @@ top-global-route:
 TOP_ROUTE = $(if $(TOP_DO),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 TOP_FINISH = $(if $(TOP_DO),do-finish do-gds,finish)
 
-# The router's database is kept as 5_route_routed.odb, and the fix-up and the threshold-voltage stage repair it. The
-# repair round (top-eco), which repairs setup on estimated wires and then routes every net again, is left out: it
-# took routed setup at SS from -48.7 to -67.3 ps in top run 17 and from -51.0 to -102.4 ps in top run 18, whose
-# round had estimated -7.8 ps.
+# The router's database is kept as 5_route_routed.odb, and the fix-up, the threshold-voltage stage and the final ECO
+# stage (two passes, see top-eco-final) repair it. The repair round (top-eco), which repairs setup on estimated wires
+# and then routes every net again, is left out: it took routed setup at SS from -48.7 to -67.3 ps in top run 17 and
+# from -51.0 to -102.4 ps in top run 18, whose round had estimated -7.8 ps.
 top-route:
 	$(TOP_ORFS) $(TOP_ROUTE)
 	cd $(TOP_RESULTS) && cp 5_route.odb 5_route_routed.odb && cp 5_route.sdc 5_route_routed.sdc
 	$(MAKE) --no-print-directory top-eco-fixup
 	$(MAKE) --no-print-directory top-eco-vt
+	$(MAKE) --no-print-directory top-eco-final
+	$(MAKE) --no-print-directory top-eco-final TOP_FINAL_ROUTE=touched
 	$(TOP_ORFS) $(TOP_FINISH)
 
 # Timing ECO on the routed, filled database (flow/eco.mk), the last step before the final report
@@ -106,6 +108,29 @@ top-eco-hold:
 	ECO_INPUT=5_route_prehold ECO_OUTPUT=5_route ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(TOP_ORFS) run \
 		RUN_SCRIPT=$(ECO_HOLD_SCRIPT) RUN_LOG_NAME_STEM=5_7_hold
 	grep -q "eco_hold: after the repair" $(TOP_WORK)/logs/asap7/wcc_top/base/5_7_hold.log
+	cd $(TOP_RESULTS) && sha1sum 5_route.odb > eco.sha1
+
+# The last violations on the finished database (flow/lib/eco_final.tcl): hold by threshold voltage, the latest
+# register clock arrivals by faster clock cells, clock slew, slew and capacitance by new cells set into free sites;
+# it reads 5_route (after the threshold-voltage stage), keeps it as 5_route_prefinal, writes 5_route again, and the
+# final steps then run again (TOP_FINISH with TOP_DO=do-). Every net is routed again along its guides
+# (ECO_FINAL_ROUTE=all): on top run 19, routing the 15 touched nets alone around the wires in place left 344 router
+# markers, the new nets laid along tracks that other nets' wires held, and top run 19's hold stage (top-eco-hold)
+# had left 312. A second pass on the stage's own output (TOP_FINAL_ROUTE=touched), which should then find
+# threshold-voltage swaps alone, routes no net; were it to add cells, it would route their nets alone and stop on any
+# marker left. The second pass also holds the latest register clock arrival to 595 ps at SS, under the
+# specification's 600 ps.
+ECO_FINAL_SCRIPT := $(CURDIR)/flow/lib/eco_final.tcl
+TOP_FINAL_ARGS = ECO_FINAL_HOLD=3 ECO_FINAL_SETUP_FLOOR=10 ECO_FINAL_CLOCK_SLEW=58 \
+	ECO_FINAL_BUFFER=BUFx4f_ASAP7_75t_L ECO_FINAL_ROUTE=$(TOP_FINAL_ROUTE) \
+	$(if $(filter touched,$(TOP_FINAL_ROUTE)),ECO_FINAL_CLOCK_LATEST=595)
+TOP_FINAL_ROUTE ?= all
+top-eco-final:
+	cd $(TOP_RESULTS) && cp -p 5_route.odb 5_route_prefinal.odb && cp -p 5_route.sdc 5_route_prefinal.sdc && \
+		cp -p 5_route.spef 5_route_prefinal.spef
+	ECO_INPUT=5_route_prefinal ECO_OUTPUT=5_route $(TOP_FINAL_ARGS) $(TOP_ORFS) run \
+		RUN_SCRIPT=$(ECO_FINAL_SCRIPT) RUN_LOG_NAME_STEM=5_8_final
+	grep -q "eco_final: after the stage" $(TOP_WORK)/logs/asap7/wcc_top/base/5_8_final.log
 	cd $(TOP_RESULTS) && sha1sum 5_route.odb > eco.sha1
 
 top-check: top-place

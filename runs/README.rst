@@ -189,6 +189,11 @@ CI, ``bash .ci/run`` (094f4ac)             every step passed, 28 minutes (1,672 
                                            position file through the database
 CI, ``bash .ci/run`` (75bcc49)             every step passed, 27 minutes (1,642 s), clean  this table
                                            clone, empty HOME, bare environment
+CI, ``bash .ci/run`` (ae25e1b)             every step passed, 15 minutes (923 s) beside a  this table
+                                           top routing run on four threads; the checks on
+                                           RTL now run beside the slice's placement and
+                                           early checks; clean clone, empty HOME, bare
+                                           environment
 =========================================  ==============================================  ===========================
 
 Sign-off

@@ -26,6 +26,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+source $::env(WCC_FLOW_LIB)/wcc_flow.tcl
 set block [ord::get_db_block]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 set eco_setup [expr {[info exists ::env(ECO_SETUP)] ? $::env(ECO_SETUP) : 1}]
@@ -98,20 +99,10 @@ set before_inst [dict create]
 foreach inst [$block getInsts] {
   dict set before_inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
 set before_net [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} { continue }
-  dict set before_net [$net getName] [net_pins $net]
+  dict set before_net [$net getName] [wcc::net_pins $net]
 }
 
 remove_fillers
@@ -237,62 +228,9 @@ proc eco_larger_master {name} {
   }
   return ""
 }
-# Split a clock net whose driver is already the largest: a copy of the driver, on the same inputs, takes the half of
-# the sinks beyond the median of the net's longer side
+# Split a clock net whose driver is already the largest (wcc::split_clock_net)
 # In top run 18 the fix-up left two tree buffers under the taps at BUFx24 with 111.6 and 86.6 ps at their far
-# registers at SS. The copy stands at the centre of its sinks; legalisation and the incremental router place and
-# route both nets with the other touched nets. A split net keeps its driver's name, the copy's name ends in _split.
-proc eco_split_clock_net {inst} {
-  set block [ord::get_db_block]
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
-  }
-  if {$output eq ""} { return "" }
-  set net [$output getNet]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    lappend sinks [list $iterm $x $y]
-  }
-  if {[llength $sinks] < 2 || [llength [$net getBTerms]]} { return "" }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $index $sinks]
-  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
-  set name "[$inst getName]_split"
-  set copy [odb::dbInst_create $block [$inst getMaster] $name]
-  if {$copy eq "NULL"} { return "" }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
-  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
-  set mx 0
-  set my 0
-  foreach sink $moved {
-    lassign $sink iterm x y
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr mx $x
-    incr my $y
-  }
-  $copy setLocation [expr {$mx / [llength $moved]}] [expr {$my / [llength $moved]}]
-  $copy setPlacementStatus PLACED
-  return "[llength $moved] of [llength $sinks] sinks moved to $name"
-}
-
+# registers at SS.
 proc eco_clock_slew {limit} {
   set resized 0
   set split [dict create]
@@ -317,7 +255,7 @@ proc eco_clock_slew {limit} {
       if {$larger eq "" || ![llength [get_lib_cells */$larger]]} {
         if {[dict exists $split $inst]} { continue }
         dict set split $inst 1
-        set copy [eco_split_clock_net [sta::sta_to_db_inst [get_cells $inst]]]
+        set copy [wcc::split_clock_net [sta::sta_to_db_inst [get_cells $inst]]]
         if {$copy eq ""} {
           puts [format "eco: clock net of %s (%s) at %.1f ps, no larger driver and no split" $inst $master $slew]
         } else {
@@ -438,7 +376,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   if {[$net isSpecial]} { continue }
   set name [$net getName]
-  if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} {
+  if {![dict exists $before_net $name] || [dict get $before_net $name] ne [wcc::net_pins $net]} {
     dict set touched $name $net
   }
 }

@@ -35,17 +35,10 @@ set before_inst [dict create]
 foreach inst [$block getInsts] {
   dict set before_inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
 set before_net [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
-    dict set before_net [$net getName] [net_pins $net]
+    dict set before_net [$net getName] [wcc::net_pins $net]
   }
 }
 
@@ -71,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   if {![$net isSpecial] && (![dict exists $before_net [$net getName]] || \
-      [dict get $before_net [$net getName]] ne [net_pins $net])} {
+      [dict get $before_net [$net getName]] ne [wcc::net_pins $net])} {
     dict set nets [$net getName] $net
   }
 }
@@ -88,14 +81,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
-
-# Extract after the database is written, as eco.tcl does, and report what the repair reached
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
-foreach scene $scenes {
-  read_spef -corner $scene $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
-}
+# Write, extract after the database is written, and report what the repair reached
+wcc::write_and_extract $scenes
 report_state "after the repair"

@@ -231,3 +231,90 @@ proc wcc::detailed_route_retry {args tries} {
   }
   error "wcc::detailed_route_retry: still stopping after $tries tries"
 }
+
+# Split a clock net whose driver is already the largest: a copy of the driver, on the same inputs, takes the half of
+# the sinks beyond the median of the net's longer side, and stands at their centre. The caller legalises it and
+# routes both nets again. A split net keeps its driver's name, the copy's name ends in _split. Returns a line that
+# says what moved, or an empty string where the net cannot be split.
+proc wcc::split_clock_net {inst} {
+  set block [ord::get_db_block]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+  }
+  if {$output eq ""} { return "" }
+  set net [$output getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] < 2 || [llength [$net getBTerms]]} { return "" }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set name "[$inst getName]_split"
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  if {$copy eq "NULL"} { return "" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+  set mx 0
+  set my 0
+  foreach sink $moved {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr mx $x
+    incr my $y
+  }
+  $copy setLocation [expr {$mx / [llength $moved]}] [expr {$my / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  return "[llength $moved] of [llength $sinks] sinks moved to $name"
+}
+
+# The worst slack at a scene (delay max or min) in ps, or "none" where no path is timed
+proc wcc::worst_slack {scene delay} {
+  set path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $path]} { return "none" }
+  return [format %.2f [get_property [lindex $path 0] slack]]
+}
+
+# The pins of a net, as sorted instance/pin and port names, to tell which nets an ECO changed
+proc wcc::net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Write an ECO stage's database and constraints as ECO_OUTPUT, then extract its parasitics and read them for every
+# scene; the extraction comes after the database is written (see flow/lib/eco_vt.tcl)
+proc wcc::write_and_extract {scenes} {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
+  foreach scene $scenes {
+    read_spef -corner $scene $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
+  }
+}
