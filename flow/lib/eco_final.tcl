@@ -164,25 +164,6 @@ proc faster_twin {master} {
   if {![llength [get_lib_cells -quiet */$twin]]} { return "" }
   return $twin
 }
-proc clock_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return NULL }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} { return [$other getInst] }
-  }
-  return NULL
-}
-proc cell_loads {inst} {
-  set loads {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} { lappend loads $load }
-      }
-    }
-  }
-  return $loads
-}
 # The worst setup slack at the registers' data inputs and the worst hold slack through their outputs, in ps
 proc register_slacks {registers} {
   set setup 1e9
@@ -210,20 +191,20 @@ if {[info exists ::env(ECO_FINAL_CLOCK_LATEST)]} {
     foreach pin [all_registers -clock_pins] {
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival <= $latest_limit} { continue }
-      set leaf [clock_driver [sta::sta_to_db_pin $pin]]
+      set leaf [wcc::driver_of [sta::sta_to_db_pin $pin]]
       if {$leaf ne "NULL"} { dict set leaves [$leaf getName] $leaf }
     }
     if {![dict size $leaves]} { break }
     set changed 0
     dict for {name leaf} $leaves {
-      set registers [lmap load [cell_loads $leaf] {$load getInst}]
+      set registers [lmap load [wcc::loads_of $leaf] {$load getInst}]
       set chain [list $leaf]
       set cell $leaf
       while {1} {
         set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
         if {$input eq "NULL"} { break }
-        set up [clock_driver $input]
-        if {$up eq "NULL" || [llength [cell_loads $up]] != 1} { break }
+        set up [wcc::driver_of $input]
+        if {$up eq "NULL" || [llength [wcc::loads_of $up]] != 1} { break }
         lappend chain $up
         set cell $up
       }

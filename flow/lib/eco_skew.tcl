@@ -49,27 +49,8 @@ proc report_state {label} {
 proc sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
-proc driver_of {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return NULL }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} { return [$other getInst] }
-  }
-  return NULL
-}
 proc clock_input {inst} {
   return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-}
-proc loads_of {inst} {
-  set loads {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} { lappend loads $load }
-      }
-    }
-  }
-  return $loads
 }
 # The next slower twin of a clock cell, or an empty string
 proc slower {inst} {
@@ -117,17 +98,18 @@ for {set round 0} {$round < 6} {incr round} {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL"} continue
     # The leaf driver and the delay buffers in front of it, each clocking this leaf alone
-    set leaf [driver_of $clock_pin]
+    set leaf [wcc::driver_of $clock_pin]
     if {$leaf eq "NULL"} continue
     set registers {}
-    foreach load [loads_of $leaf] {
+    foreach load [wcc::loads_of $leaf] {
       lappend registers [$load getInst]
     }
     set chain [list $leaf]
     set cell $leaf
     while {1} {
-      set up [driver_of [clock_input $cell]]
-      if {$up eq "NULL" || ![string match *_delay_* [$up getName]] || [llength [loads_of $up]] != 1} break
+      set up [wcc::driver_of [clock_input $cell]]
+      if {$up eq "NULL" || ![string match *_delay_* [$up getName]] || \
+          [llength [wcc::loads_of $up]] != 1} break
       lappend chain $up
       set cell $up
     }

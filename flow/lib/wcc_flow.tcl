@@ -318,3 +318,26 @@ proc wcc::write_and_extract {scenes} {
     read_spef -corner $scene $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).spef
   }
 }
+
+# The instance that drives an instance pin's net, or NULL
+proc wcc::driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return NULL }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return NULL
+}
+
+# The input pins that an instance's outputs drive
+proc wcc::loads_of {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} { lappend loads $load }
+      }
+    }
+  }
+  return $loads
+}
