@@ -272,7 +272,8 @@ foreach row [short_holds] {
   set sink [sta::sta_to_db_pin [get_pins $end]]
   if {$sink eq "NULL" || $sink eq ""} { continue }
   set net [$sink getNet]
-  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $end]] -filter "direction == output"] 0]
+  set end_net [get_nets -of_objects [get_pins $end]]
+  set driver [lindex [get_pins -quiet -of_objects $end_net -filter "direction == output"] 0]
   if {$driver eq "" || [get_full_name $driver] ne $start} {
     puts "eco_final: $end ($slack ps) is not driven by its launching register alone, left"
     continue
