@@ -37,6 +37,8 @@ set setup_floor [expr {[info exists ::env(ECO_FINAL_SETUP_FLOOR)] ? $::env(ECO_F
 set clock_limit [expr {[info exists ::env(ECO_FINAL_CLOCK_SLEW)] ? $::env(ECO_FINAL_CLOCK_SLEW) : 58}]
 set buffer_master [expr {[info exists ::env(ECO_FINAL_BUFFER)] ? $::env(ECO_FINAL_BUFFER) : "BUFx4f_ASAP7_75t_L"}]
 set hold_master BUFx2_ASAP7_75t_R
+# ECO_FINAL_NEW_CELLS = 0 keeps to threshold-voltage swaps: what would need a new cell is reported and left
+set new_cells_allowed [expr {![info exists ::env(ECO_FINAL_NEW_CELLS)] || $::env(ECO_FINAL_NEW_CELLS)}]
 set slow [lindex $scenes 0]
 foreach scene $scenes {
   if {[string match -nocase *slow* $scene]} { set slow $scene }
@@ -248,6 +250,10 @@ set new_count 0
 proc insert_buffer {driver_net sinks master prefix} {
   global block db new_cells new_count
   set name "${prefix}_$new_count"
+  while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_out"] ne "NULL"} {
+    incr new_count
+    set name "${prefix}_$new_count"
+  }
   incr new_count
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   set net [odb::dbNet_create $block "${name}_out"]
@@ -278,6 +284,10 @@ foreach row [short_holds] {
     puts "eco_final: $end ($slack ps) is not driven by its launching register alone, left"
     continue
   }
+  if {!$new_cells_allowed} {
+    puts "eco_final: $end ($slack ps) left, no new cells"
+    continue
+  }
   set inst [insert_buffer $net [list $sink] $hold_master eco_final_hold]
   $inst setLocation {*}[iterm_centre $sink]
   incr hold_buffers
@@ -298,6 +308,10 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 dict for {name slew} $clock_drivers {
+  if {!$new_cells_allowed} {
+    puts [format "eco_final: clock net of %s at %.1f ps left, no new cells" $name $slew]
+    continue
+  }
   set inst [sta::sta_to_db_inst [get_cells $name]]
   set result [wcc::split_clock_net $inst]
   if {$result eq ""} {
@@ -307,7 +321,12 @@ dict for {name slew} $clock_drivers {
   puts [format "eco_final: clock net of %s (%s) at %.1f ps, %s" $name [[$inst getMaster] getName] $slew $result]
 }
 
-# 4. Slew and capacitance: a buffer beside the driver of every net over a limit
+# 4. Slew and capacitance: the driver of every net over a limit first takes its faster twin, kept if every pin of
+# the net is then within its limits at every corner; otherwise the net gets a new buffer. A weak driver gets it
+# beside itself, so that it drives a short stub; a buffer or a slice pin driving a long wire gets a repeater at the
+# middle of the way to its sinks' centre. Top run 22's first pass left two pins 0.2 ps over the 320 ps slew limit,
+# and 457.2 ps at the register of a slice's BIST done output, 172 um behind the buffer that the pass had put beside
+# the slice pin (routed on M2 and M3, 8.4 kohm).
 proc limit_violators {scene} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators -scene $scene
@@ -334,9 +353,38 @@ foreach scene $scenes {
     dict set drivers [get_full_name $driver] [get_full_name $net]
   }
 }
+proc net_within_limits {net_name} {
+  global scenes
+  foreach scene $scenes {
+    foreach name [limit_violators $scene] {
+      if {[get_full_name [get_nets -of_objects [get_pins $name]]] eq $net_name} { return 0 }
+    }
+  }
+  return 1
+}
+set electrical_swaps 0
 dict for {driver net_name} $drivers {
   set iterm [sta::sta_to_db_pin [get_pins $driver]]
   set net [$iterm getNet]
+  set driver_inst [$iterm getInst]
+  set block_pin [[$driver_inst getMaster] isBlock]
+  if {!$block_pin} {
+    set master [[$driver_inst getMaster] getName]
+    set twin [faster_twin $master]
+    if {$twin ne ""} {
+      replace_cell [get_cells [$driver_inst getName]] [lindex [get_lib_cells */$twin] 0]
+      if {[net_within_limits $net_name]} {
+        incr electrical_swaps
+        puts "eco_final: $driver ($net_name) within its limits with $twin"
+        continue
+      }
+      replace_cell [get_cells [$driver_inst getName]] [lindex [get_lib_cells */$master] 0]
+    }
+  }
+  if {!$new_cells_allowed} {
+    puts "eco_final: $driver ($net_name) left over a limit, no new cells"
+    continue
+  }
   set sinks {}
   foreach other [$net getITerms] {
     if {[$other isInputSignal]} { lappend sinks $other }
@@ -344,10 +392,24 @@ dict for {driver net_name} $drivers {
   if {[llength [$net getBTerms]]} {
     error "eco_final: net $net_name of $driver reaches a port"
   }
+  lassign [iterm_centre $iterm] x y
+  if {$block_pin || [string match BUF* [[$driver_inst getMaster] getName]]} {
+    set sx 0
+    set sy 0
+    foreach sink $sinks {
+      lassign [iterm_centre $sink] px py
+      set sx [expr {$sx + $px}]
+      set sy [expr {$sy + $py}]
+    }
+    set x [expr {($x + $sx / [llength $sinks]) / 2}]
+    set y [expr {($y + $sy / [llength $sinks]) / 2}]
+  }
   set inst [insert_buffer $net $sinks $buffer_master eco_final_buf]
-  $inst setLocation {*}[iterm_centre $iterm]
-  puts "eco_final: $driver ($net_name, [llength $sinks] sinks) gets $buffer_master [$inst getName]"
+  $inst setLocation $x $y
+  puts [format "eco_final: %s (%s, %d sinks) gets %s %s at (%.1f, %.1f) um" $driver $net_name [llength $sinks] \
+    $buffer_master [$inst getName] [wcc::um $x] [wcc::um $y]]
 }
+puts "eco_final: $electrical_swaps drivers made faster for slew or capacitance"
 
 # ECO_FINAL_DRY_RUN = 1 stops here: the changes above are reported, with the timing on the input's parasitics (new
 # nets unannotated), and nothing is written
@@ -468,6 +530,42 @@ puts "eco_final: [llength $new_cells] new cells, [dict size $nets] nets to route
 # With no net to route (threshold-voltage swaps alone), the wires stand and the stage goes to the fill
 if {$route_all || [dict size $nets] > 0} {
   global_route -end_incremental -verbose
+  # ECO_FINAL_RIPUP_NEIGHBOURS = 1 also takes off the wires of every net whose global route shares a layer and a
+  # routing cell with a touched net's, so that the router lays them out again together. Routing the touched nets
+  # alone, the router laid top run 21's new nets along tracks that other nets' wires held and left 344 markers.
+  if {!$route_all && [info exists ::env(ECO_FINAL_RIPUP_NEIGHBOURS)] && $::env(ECO_FINAL_RIPUP_NEIGHBOURS)} {
+    set touched_boxes {}
+    dict for {name net} $nets {
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend touched_boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set neighbours 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} { continue }
+      set shared 0
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set layer [[$guide getLayer] getName]
+        foreach touched $touched_boxes {
+          lassign $touched tlayer tx0 ty0 tx1 ty1
+          if {$layer eq $tlayer && [$box xMin] < $tx1 && [$box xMax] > $tx0 && [$box yMin] < $ty1 && \
+              [$box yMax] > $ty0} {
+            set shared 1
+            break
+          }
+        }
+        if {$shared} { break }
+      }
+      if {$shared} {
+        odb::dbWire_destroy [$net getWire]
+        dict set nets [$net getName] $net
+        incr neighbours
+      }
+    }
+    puts "eco_final: wires of $neighbours neighbouring nets taken off as well"
+  }
   # The wires in place keep their spacing; a clock net routed again here takes the default rule (see eco_move.tcl)
   puts "eco_final: non-default rule taken off [wcc::drop_ndrs] nets"
   set keepouts [wcc::pin_cut_keepouts 0.030 {ICG* NAND3x2* NOR3x2* FAx1* XOR2x1* XNOR2x1*}]
