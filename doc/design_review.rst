@@ -88,11 +88,11 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
        116 ps.
      - moderate
      - The slice gets 330 ps, and 90 ps are kept for skew and derate between the levels.
-     - flat timing across both levels (``make checks-flat-timing`` on slice run 14 and top run 17): every path
-       across the boundary meets in every mode at both corners (top to slice: setup +34.0 ps at SS, hold +0.2 ps
-       at FF; slice to top: setup +86.0 ps, hold +40.9 ps), so the reserve holds; the check still fails inside the
-       levels (setup -69.2 ps at SS in the slice, hold -7.6 ps at FF in the top). On slice run 13 and top run 16
-       top to slice had missed setup by 19.7 ps on scan inputs
+     - flat timing across both levels (``make checks-flat-timing`` on slice run 16c and top run 22, commit
+       70a40e9): passes in every mode at both corners, worst setup +0.7 ps at SS and worst hold +1.7 ps at FF;
+       across the boundary top to slice setup +15.6 ps at SS and hold +9.1 ps at FF, slice to top +123.5 ps and
+       +55.2 ps, so the reserve holds and the finding is met. On slice run 14 and top run 17 the boundary met too
+       but the check failed inside the levels (setup -69.2 ps at SS in the slice, hold -7.6 ps at FF in the top)
    * - 10
      - Over 64 blocks one lost cycle gives 969.2 against the minimum of 969.6, and counting from the first
        accepted granule gives about 960.
@@ -106,12 +106,12 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
      - moderate
      - 280 ps a side is the latest arrival at SS with the late derate, so no sink passes 560 ps. The mean target
        is about 250 ps a side.
-     - clock tree of both levels (``make checks-clock-tree`` on slice run 14 and top run 17): run, and not
-       met; slice pins arrive at 208.6 to 237.6 ps, inside their 280 ps, but the slices' flops arrive at 504.7 to
-       608.2 ps and the top's latest register (a collector hop's) at 617.4 ps at SS, and the spread over both
-       levels is 129.5 ps at SS and 139.4 ps at FF (slice run 13 and top run 16: 637.1 ps, 152.6 and 146.1 ps);
-       slice run 15's own tree puts its flops at 312.1 to 378.0 ps after its pin, with stages of about 50 ps that
-       are mostly the resistance of minimum-width M5 trunk wires
+     - clock tree of both levels (``make checks-clock-tree`` on slice run 16c and top run 22, commit 70a40e9):
+       run, and not met. The slice pins arrive at 186.4 to 220.5 ps, inside their 280 ps, and the latest sink at
+       599.0 ps at SS (a collector hop register, after the final ECO stage made eight of the top's clock cells
+       faster; top run 19: 613.5 ps), but the slice's own tree puts its flops 312 to 375 ps after its pin, and the
+       spread over both levels is 146.7 ps at SS and 120.6 ps at FF against 100 ps. Where the slice's tree spends
+       its time, stage by stage, and what a tree within 280 ps needs is in runs/slice_16_tree_stages.rst
    * - 12
      - Beat 17 of a block waits with ``eg_ready`` low when ``rst_n`` falls or ``tst_mbist_mode`` rises, and the
        receiver sees too many data beats before a header.

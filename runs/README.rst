@@ -92,9 +92,16 @@ Run    Netlist                      Stage            WNS (ps)  TNS (ps)    Hold 
 18     in-flight enables, no round  6 extracted      +0.76     0.0         +8.74  0                      0    n/a          top_18_routed.rst
 19     second fix-up on run 18      6 extracted      +0.37     0.0         -6.17  0                      0    n/a          top_19_routed.rst
 20     fix-up with clock balance    killed (memory)  n/a       n/a         n/a    n/a                    n/a  n/a          top_19_routed.rst
+21     final ECO, touched nets      stopped (DRT)    n/a       n/a         n/a    n/a                    344  n/a          top_22_final_eco.rst
+22     final ECO, every net again   6 extracted      +10.38    0.0         +0.32  0                      0    n/a          top_22_final_eco.rst
+23     final ECO, dry run           no routing       n/a       n/a         n/a    n/a                    n/a  n/a          top_22_final_eco.rst
+24     repeater, neighbours again   stopped by hand  n/a       n/a         n/a    n/a                    2k+  n/a          top_22_final_eco.rst
 =====  ===========================  ===============  ========  ==========  =====  =====================  ===  ===========  ==========================
 
-Top run 18 is read in the flow's final report after its fix-up and threshold-voltage stage; its routed database
+Top runs 21 to 23 start from top run 19's final database and run 24 from run 22's first pass; run 22 is read in
+the flow's final report after the final ECO stage's two passes and the threshold-voltage stage; run 21's count is
+the router's markers when the stage stopped, run 24's when it was stopped by hand, and run 23 was a dry run of the
+stage (``ECO_FINAL_DRY_RUN=1``), which wrote nothing. Top run 18 is read in the flow's final report after its fix-up and threshold-voltage stage; its routed database
 read -51.0 ps of setup and -39.0 ps of hold at FF; sign-off run 09 read hold -40.1 ps at SS on input paths, where
 the flow's reference register for the port budgets differed from sign-off's. Top run 19 is read in the flow's final
 report; sign-off run 10 reads it with slice run 16c. Slice runs 16 to 16c are read in the flow's final report
