@@ -201,6 +201,8 @@ CI, ``bash .ci/run`` (ae25e1b)             every step passed, 15 minutes (923 s)
                                            RTL now run beside the slice's placement and
                                            early checks; clean clone, empty HOME, bare
                                            environment
+CI, ``bash .ci/run`` (b0a8865)             every step passed, 14 minutes (869 s), clean    this table
+                                           clone, empty HOME, bare environment
 =========================================  ==============================================  ===========================
 
 Sign-off

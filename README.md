@@ -72,7 +72,7 @@ runs/signoff_10.rst and runs/signoff_11.rst say which pending rows each run read
 | Routing, DRC, LVS, antennas, macro views | clean; the layout holds the macro views it was made with | slice run 16c and top run 22: 0 router violations; signoff routing and LVS (metal traced to pins, the kit has no LVS deck) pass; DRC passes on the windows that the command draws; no router V1 cut within 30 nm of a pin's own V1 cut (`make checks-pin-vias-*`: 40,275 pin cuts in slice run 16c, 30,878 in top run 22); the kit has no antenna rules; slice run 16c's LEF equals the slice master in the top's layout, and macros passes at both levels | sign-off run 10 (slice run 16c at 094f4ac), sign-off run 11 (top run 22 at 70a40e9); `make checks` (70a40e9) | met (on the windows drawn) |
 | Gate-level bench and netlist against RTL | bench passes on the netlists; final netlist matches the RTL | gatesim, equiv and rtl pass at both levels (rtl: slice run 16c 6 of 6 items; top run 22 7 of 7) | sign-off run 10 (slice run 16c at 094f4ac), sign-off run 11 (top run 22 at 70a40e9) | met |
 | Repair after routing | routed timing repaired by scripted stages | the router's database gets a fix-up (clock drivers sized, or split when already the largest, slew, capacitance and hold, constraints read again on the extracted wires), the threshold-voltage stage (`flow/lib/eco_vt.tcl`), the clock-skew stage (`flow/lib/eco_skew.tcl`, slice) and the final ECO stage (`flow/lib/eco_final.tcl`, top: slower flop twins for hold, faster clock cells for the latest arrivals, clock nets split, buffers for slew and capacitance, new cells set into free sites, then every net routed again); stages that route only the nets they touch set pins (`eco_pins.tcl`) and move cells (`eco_move.tcl`) on the slice, but on the top they left hundreds of router markers (top runs 21 and 24, the hold stage `eco_hold.tcl`). Slice run 16: routed -90.9 ps, fix-up -87.0, threshold voltage -1.6, skew +0.7 ps at SS (run 16c); top run 22: +0.37 to +10.4 ps at SS and -5.0 to +1.7 ps at FF | slice run 16c (flow of 3ec39d7, d664b03, 094f4ac), top run 22 (03b653a); runs/slice_16_routed.rst, runs/top_22_final_eco.rst | met at the slice; at the top two electrical pins left |
-| CI time | the README's test command from a clean clone in about 20 minutes | 15 minutes (923 s) at ae25e1b beside a four-thread top routing run, every step passed, clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only; the checks on RTL now run beside the slice's placement (75bcc49, one at a time: 27 minutes) | `bash .ci/run` at ae25e1b | met |
+| CI time | the README's test command from a clean clone in about 20 minutes | 14 minutes (869 s) at b0a8865 with nothing else running, and 15 minutes (923 s) at ae25e1b beside a four-thread top routing run; every step passed, clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only; the checks on RTL now run beside the slice's placement (75bcc49, one at a time: 27 minutes) | `bash .ci/run` at b0a8865 and ae25e1b | met |
 | Sign-off | `SIGNOFF PASS` at both levels | slice run 16c `SIGNOFF PASS` (27 checks); top run 22 `SIGNOFF OPEN` (28 pass, levels among them; electrical open at two pins) | sign-off run 10 (slice run 16c at 094f4ac; runs/signoff_10.rst); sign-off run 11 (top run 22 at 70a40e9; runs/signoff_11.rst) | met at the slice; open at the top |
 
 The protocol models pass: the message model explores 10.1 million states and the pipeline model, which follows the
@@ -88,7 +88,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, ru
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` runs; 15 minutes (923 s) from a clean clone with an empty HOME at ae25e1b, the checks on RTL beside the slice's placement): locked limits, reference model tests, the four-state reset simulation, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
+| `make ci` | the test command (what `.ci/run` runs; 14 minutes (869 s) from a clean clone with an empty HOME at b0a8865, the checks on RTL beside the slice's placement): locked limits, reference model tests, the four-state reset simulation, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
 | `make bench` | builds the testbench with Verilator and runs its eleven runs |
 | `make model-test` | the Python reference model's tests |
 | `make model` | the two Murphi protocol models (outside CI) |
