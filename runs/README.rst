@@ -265,4 +265,9 @@ slice checks, slice run 15b                            scan, chains, MBIST, SLVT
                                                        flat timing (hold inside the top) and the clock
                                                        tree fail
 slice checks, slice run 16c                            scan, chains, MBIST and the pin via check pass      slice_16_routed.rst
+``signoff`` whole, top run 22 with slice run 16c       top OPEN (28 pass; electrical open at two pins;     signoff_11.rst
+                                                       slack and clocks pass)
+``make checks``, slice run 16c and top run 22          every check passes but the clock tree (spread       signoff_11.rst
+                                                       146.7 ps at SS; latest sink 599.0 ps); flat timing
+                                                       passes
 =====================================================  ==================================================  ==================

@@ -68,6 +68,7 @@ runs/signoff_10.rst and runs/signoff_11.rst say which pending rows each run read
 | Insertion delay and skew | at most 600 ps, 100 ps across both levels, 280 ps a side | slice run 16c in top run 22, at SS: slice clk pins 186.4 to 220.5 ps; slice flops 484.6 to 591.8 ps; SRAM pins 452.3 to 521.8 ps; top flops 467.8 to 599.0 ps; latest sink 599.0 ps (a collector hop register; top run 19: 613.5 ps); spread over flops and SRAMs 146.7 ps at SS and 120.6 ps at FF; the slice's own tree 312 to 375 ps from its pin | `make checks-clock-tree` on slice run 16c and top run 22 (70a40e9); runs/slice_16_tree_stages.rst | insertion delay met; spread and the 280 ps a side open |
 | Setup and hold, every mode, SS and FF, extracted | no negative slack | slice run 16c: met at every corner and mode (setup +0.68 ps at SS, hold +11.2 ps at FF); top run 22: met at every corner and mode (setup +10.4 ps at SS, hold +1.7 ps at FF, +12.5 ps at TT) | sign-off run 10 (slice run 16c with the files of 094f4ac; runs/signoff_10.rst), sign-off run 11 (top run 22 with the files of 70a40e9; runs/signoff_11.rst) | met |
 | Flat timing across both levels | meets | passes in every mode at both corners: worst setup +0.7 ps at SS (inside the slice), worst hold +1.7 ps at FF; top to slice setup +15.6 ps at SS and hold +9.1 ps at FF, slice to top +123.5 ps and +55.2 ps | `make checks-flat-timing` on slice run 16c and top run 22 (70a40e9) | met |
+| Slew, capacitance and clock slew | within the cells' limits (320 ps, per-cell capacitance); clock slew at most 60 ps at TT | slice run 16c: no pin over, clock slew 46.9 ps; top run 22: clock slew 52.8 ps, but 2 pins over: slew 457.2 ps at SS at `bist_done_q[4]/D` and 23.4 fF against 23.04 fF at `g_spine[1].u_hop/u_stage/_1586_/Y` (top run 19: 5 slew and 3 capacitance pins, clock slew 62.2 ps) | sign-off run 10 (slice run 16c at 094f4ac), sign-off run 11 (top run 22 at 70a40e9); signoff/pending | met at the slice; open at the top |
 | Static IR drop | 1.0% slice, 2.0% top | slice run 16c 0.46% (3.2 mV) on VSS (run 16b: 1.127% before its quarter clock buffer left the mask bank's grid halo); top run 22 1.45% (10.1 mV, fed at 144 M8 points a rail, 50 um apart) | sign-off run 10 (slice run 16c at 094f4ac), sign-off run 11 (top run 22 at 70a40e9) | met |
 | Routing, DRC, LVS, antennas, macro views | clean; the layout holds the macro views it was made with | slice run 16c and top run 22: 0 router violations; signoff routing and LVS (metal traced to pins, the kit has no LVS deck) pass; DRC passes on the windows that the command draws; no router V1 cut within 30 nm of a pin's own V1 cut (`make checks-pin-vias-*`: 40,275 pin cuts in slice run 16c, 30,878 in top run 22); the kit has no antenna rules; slice run 16c's LEF equals the slice master in the top's layout, and macros passes at both levels | sign-off run 10 (slice run 16c at 094f4ac), sign-off run 11 (top run 22 at 70a40e9); `make checks` (70a40e9) | met (on the windows drawn) |
 | Gate-level bench and netlist against RTL | bench passes on the netlists; final netlist matches the RTL | gatesim, equiv and rtl pass at both levels (rtl: slice run 16c 6 of 6 items; top run 22 7 of 7) | sign-off run 10 (slice run 16c at 094f4ac), sign-off run 11 (top run 22 at 70a40e9) | met |
