@@ -189,8 +189,11 @@ foreach inst $srams {
 }
 
 # Keep-outs beside the SRAMs
-set halo_x [dict get $settings MACRO_ROWS_HALO_X]
-set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
+# The band is the wider of the row halo and the SRAM power grid's halo, since rows inside the grid's halo have no
+# via from their rails to the straps.
+set grid_halo [dict get $settings SRAM_GRID_HALO]
+set halo_x [expr {max([dict get $settings MACRO_ROWS_HALO_X], $grid_halo)}]
+set halo_y [expr {max([dict get $settings MACRO_ROWS_HALO_Y], $grid_halo)}]
 set intruders 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -156,6 +156,12 @@ checks-selftest: checks-slice-inputs
 	expect chain_report "flops are on no chain" \
 	  env CHAIN_ODB=$(SELFTEST_DIR)/broken_chain.odb CHAIN_FILE=$(SLICE_INPUT)/scan_chains.txt \
 	  CHAIN_TABLE=$(SELFTEST_DIR)/scan_chains.txt $(CHECKS_OPENROAD) scripts/chain_report.tcl || failed=1; \
+	BREAK_ODB=$(SLICE_INPUT)/wcc_slice.odb BREAK_OUT=$(SELFTEST_DIR)/keepout.odb $(CHECKS_OPENROAD) \
+	  tests/scripts/break_keepout.tcl > $(SELFTEST_DIR)/break_keepout.log 2>&1 \
+	  || { echo "checks-selftest: break_keepout.tcl failed"; failed=1; }; \
+	expect check_floorplan "cells in the SRAM keep-outs" \
+	  env CHECK_ODB=$(SELFTEST_DIR)/keepout.odb CHECK_CONFIG=flow/wcc_slice/config.mk $(CHECKS_OPENROAD) \
+	  scripts/check_floorplan.tcl || failed=1; \
 	expect vt_share "over the specification's 25.0%" \
 	  env VT_SLICE=tests/scripts/vt_heavy_slice.v $(CHECKS_OPENROAD) scripts/vt_share.tcl || failed=1; \
 	expect mbist_netlist_sim "FAIL, slice: 9 of 9 SRAMs" \

@@ -57,8 +57,11 @@ export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = 0.54 0.54 $(shell echo "$(SLICE_WIDTH) - 0.54" | bc) $(shell echo "$(SLICE_HEIGHT) - 0.54" | bc)
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+# Cut the rows as far from each SRAM as its power grid keeps the rail vias (SRAM_GRID_HALO), because rows in that
+# band have no via from their rails to the M5 straps. Eight rows of 0.27 um clear the 2.0 um halo.
+export SRAM_GRID_HALO = 2.0
 export MACRO_ROWS_HALO_X = 2.16
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_Y = 2.16
 export TAPCELL_TCL = $(SLICE_FLOW)/taps.tcl
 export PDN_TCL = $(SLICE_FLOW)/power.tcl
 

@@ -63,5 +63,7 @@ add_pdn_connect -grid slice -layers {M5 M6}
 
 # Join each SRAM's M4 supply pins to the M5 straps that cross it
 set sram_master [[[lindex [dict values [wcc::sram_banks]] 0] getMaster] getName]
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo {2.0 2.0 2.0 2.0}
+set grid_halo $::env(SRAM_GRID_HALO)
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
