@@ -87,7 +87,8 @@ checks-pin-vias-slice:
 checks-pin-vias-top:
 	python3 scripts/pin_via_check.py $(CHECKS_FLOW_TOP)/6_final.def $(PIN_VIA_LEFS) --expect-none
 
-# Flat timing and the clock tree across both levels, from the routed databases and their extracted parasitics
+# Flat timing and the clock tree across both levels, from the routed databases and their extracted parasitics.
+# Flat timing also judges the setup slack through the SRAM pins of every slice copy, on its own sram-slack line.
 # Set FLAT_TRIAL=1, with FLAT_TOP_SPEF and FLAT_SLICE_SPEF empty, to try earlier databases. Such a run prints its
 # figures and always fails, because its wires are not extracted.
 FLAT_DIR := build/checks_flat
@@ -123,6 +124,22 @@ checks-flat-timing: checks-flat-netlists
 checks-clock-tree: checks-flat-netlists
 	$(FLAT_RUN) FLAT_OUT=$(CHECKS_DIR)/clock_tree $(FLAT_STA) scripts/clock_tree_report.tcl
 
+# Setup slack through the slice's SRAM pins in every mode at the slow corner, from its final database and parasitics
+# Set SRAM_TRIAL=1, with SRAM_SLICE_ODB set to a placed database, to try it with parasitics estimated from
+# placement and an ideal clock before the tree. Such a run prints its figures and always fails.
+SRAM_DIR := $(CHECKS_DIR)/sram_slack
+SRAM_SLICE_ODB ?= $(CHECKS_FLOW_SLICE)/6_final.odb
+SRAM_SLICE_SPEF ?= $(CHECKS_FLOW_SLICE)/6_final.spef
+SRAM_TRIAL ?= 0
+SRAM_OPENROAD := FLAT_JOBS=$(CHECKS_THREADS) FLAT_THREADS=1 openroad -exit -no_init -no_splash -threads 1
+
+CHECKS += checks-sram-slack-slice
+.PHONY: checks-sram-slack-slice
+
+checks-sram-slack-slice:
+	SRAM_SLICE_DESIGN=$(SRAM_SLICE_ODB) SRAM_SLICE_SPEF=$(SRAM_SLICE_SPEF) SRAM_TRIAL=$(SRAM_TRIAL) \
+	  SRAM_OUT=$(SRAM_DIR) $(SRAM_OPENROAD) scripts/sram_slack.tcl
+
 # Run every check on its bad input; each must fail with its expected message
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 # A top whose clock wire to its one slice is 10 kohm and 200 fF, so the slice's flops are clocked 1.4 ns late
@@ -130,6 +147,12 @@ FLAT_SELFTEST_CASE := tests/scripts/flat_long_clock
 FLAT_SELFTEST := FLAT_TOP_NETLIST=$(FLAT_SELFTEST_CASE)/wcc_top.v FLAT_SLICE_NETLIST=$(FLAT_SELFTEST_CASE)/wcc_slice.v \
   FLAT_TOP_SPEF=$(FLAT_SELFTEST_CASE)/wcc_top.spef FLAT_SLICE_SPEF=$(FLAT_SELFTEST_CASE)/wcc_slice.spef \
   FLAT_SDC_DIR=$(FLAT_SELFTEST_CASE) FLAT_MODES=func FLAT_CORNERS=slow FLAT_JOBS=1 FLAT_THREADS=1
+# A slice whose SRAM address and read data wires are 14.2 kohm and about 90 fF, so that the paths into and out of
+# the SRAM meet timing by little more than 20 ps. The top holds one copy.
+SRAM_SELFTEST_CASE := tests/scripts/sram_late_pins
+SRAM_SELFTEST_FLAT := FLAT_TOP_NETLIST=$(SRAM_SELFTEST_CASE)/wcc_top.v FLAT_SLICE_NETLIST=$(SRAM_SELFTEST_CASE)/wcc_slice.v \
+  FLAT_TOP_SPEF=$(SRAM_SELFTEST_CASE)/wcc_top.spef FLAT_SLICE_SPEF=$(SRAM_SELFTEST_CASE)/wcc_slice.spef \
+  FLAT_SDC_DIR=$(SRAM_SELFTEST_CASE) FLAT_MODES=func FLAT_CORNERS=slow FLAT_JOBS=1 FLAT_THREADS=1
 
 checks-selftest: checks-slice-inputs
 	@mkdir -p $(SELFTEST_DIR)
@@ -177,5 +200,10 @@ checks-selftest: checks-slice-inputs
 	  $(FLAT_STA) scripts/flat_timing.tcl || failed=1; \
 	expect clock_tree "over the specification's 280.0 ps" \
 	  env $(FLAT_SELFTEST) FLAT_OUT=$(SELFTEST_DIR)/clock_tree $(FLAT_STA) scripts/clock_tree_report.tcl || failed=1; \
+	expect sram_slack "FAIL: slice func inputs: .* under the specification's 40.0 ps" \
+	  env SRAM_SLICE_DESIGN=$(SRAM_SELFTEST_CASE)/wcc_slice.v SRAM_SLICE_SPEF=$(SRAM_SELFTEST_CASE)/wcc_slice.spef \
+	  SRAM_OUT=$(SELFTEST_DIR)/sram_slack $(SRAM_OPENROAD) scripts/sram_slack.tcl || failed=1; \
+	expect flat_sram_slack "sram-slack: FAIL: flat func inputs: .* under the specification's 40.0 ps" \
+	  env $(SRAM_SELFTEST_FLAT) FLAT_OUT=$(SELFTEST_DIR)/flat_sram_slack $(FLAT_STA) scripts/flat_timing.tcl || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "checks-selftest: FAIL"; exit 1; fi; \
 	echo "checks-selftest: PASS, every check fails on its bad input"

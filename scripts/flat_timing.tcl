@@ -201,17 +201,17 @@ proc read_mode_constraints {mode} {
 }
 
 # Start the next session in the background, with its output in a log of its own
-proc start_session {script out_dir} {
+proc start_session {script out_dir tool} {
   lassign [lindex $::pending 0] corner mode
   set ::pending [lrange $::pending 1 end]
   set ::env(FLAT_CORNER) $corner
   set ::env(FLAT_MODE) $mode
-  set sta [auto_execok sta]
-  if {$sta eq ""} {
-    fail_now "no sta on the path"
+  set program [auto_execok $tool]
+  if {$program eq ""} {
+    fail_now "no $tool on the path"
   }
   set log [open $out_dir/session_${corner}_$mode.log w]
-  set pipe [open "|[list {*}$sta -no_init -no_splash -exit -threads [setting FLAT_THREADS 1] $script] 2>@1" r]
+  set pipe [open "|[list {*}$program -no_init -no_splash -exit -threads [setting FLAT_THREADS 1] $script] 2>@1" r]
   fconfigure $pipe -blocking 0
   fileevent $pipe readable [list session_output $pipe $log "$corner $mode" [clock seconds]]
   incr ::running
@@ -231,7 +231,7 @@ proc session_output {pipe log session start} {
 }
 
 # Run each corner and mode in a session of its own, FLAT_JOBS at a time
-proc run_sessions {script sessions out_dir} {
+proc run_sessions {script sessions out_dir {tool sta}} {
   set ::pending $sessions
   set ::running 0
   set ::outcome [dict create]
@@ -239,7 +239,7 @@ proc run_sessions {script sessions out_dir} {
   file mkdir $out_dir
   while {[llength $::pending] || $::running} {
     while {[llength $::pending] && $::running < $jobs} {
-      start_session $script $out_dir
+      start_session $script $out_dir $tool
     }
     vwait ::running
   }
@@ -262,6 +262,155 @@ proc session_verdict {log} {
     return "ended without a result"
   }
   return [string map [list "$::check_name: FAIL: " ""] $verdict]
+}
+
+# Worst setup paths through the SRAM pins, one for each endpoint: into the data, address and enable pins, and
+# out of the read data pins
+proc sram_setup_slack {report} {
+  set srams [get_cells -quiet -hierarchical -filter "ref_name==fakeram_256x128" *]
+  if {![llength $srams]} {
+    error "no fakeram_256x128 instance"
+  }
+  set inputs {}
+  set outputs [dict create]
+  set unclocked 0
+  foreach sram $srams {
+    foreach pin [get_pins -of_objects $sram] {
+      if {[get_property $pin direction] eq "output"} {
+        dict set outputs [get_full_name $pin] $pin
+      } elseif {[get_property $pin lib_pin_name] ne "clk"} {
+        lappend inputs $pin
+      } elseif {![llength [get_property $pin clocks]]} {
+        incr unclocked
+      }
+    }
+  }
+  if {$unclocked} {
+    error "$unclocked of [llength $srams] SRAM clock pins see no clock"
+  }
+  set figures [dict create srams [llength $srams]]
+  close [open $report w]
+
+  # Paths into the SRAMs
+  set ends [find_timing_paths -path_delay max -to $inputs -group_path_count [llength $inputs] \
+              -endpoint_path_count 1 -sort_by_slack]
+  set side [dict create paths [llength $ends] pins [llength $ends] of [llength $inputs]]
+  if {[llength $ends]} {
+    set end [lindex $ends 0]
+    dict set side slack [in_ps [$end slack]]
+    dict set side pin [get_full_name [$end pin]]
+    dict set side other [get_full_name [[[$end path] start_path] pin]]
+    report_checks -path_delay max -to $inputs -format full_clock_expanded -fields {capacitance slew fanout} \
+      -digits 1 >> $report
+  }
+  dict set figures inputs $side
+
+  # Paths out of the SRAMs, named by the read data pin that each one passes
+  set limit 1000000
+  set ends [find_timing_paths -path_delay max -through [dict values $outputs] -group_path_count $limit \
+              -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] >= $limit} {
+    error "more than $limit paths out of the SRAMs"
+  }
+  set passed [dict create]
+  set worst_pin ""
+  foreach end $ends {
+    set through ""
+    foreach pin [[$end path] pins] {
+      if {[dict exists $outputs [get_full_name $pin]]} {
+        set through [get_full_name $pin]
+      }
+    }
+    if {$through eq ""} {
+      error "a path to [get_full_name [$end pin]] passes no SRAM read data pin"
+    }
+    dict set passed $through 1
+    if {$worst_pin eq ""} {
+      set worst_pin $through
+    }
+  }
+  set side [dict create paths [llength $ends] pins [dict size $passed] of [dict size $outputs]]
+  if {[llength $ends]} {
+    set end [lindex $ends 0]
+    dict set side slack [in_ps [$end slack]]
+    dict set side pin $worst_pin
+    dict set side other [get_full_name [$end pin]]
+    report_checks -path_delay max -through [dict values $outputs] -format full_clock_expanded \
+      -fields {capacitance slew fanout} -digits 1 >> $report
+  }
+  dict set figures outputs $side
+  return $figures
+}
+
+# Print the SRAM figures of each mode and judge them against the 40 ps that the abstract SRAM model needs
+proc sram_verdict {level results trial table_file} {
+  set margin 40.0
+  set failures {}
+  set worst {}
+  set lines [list "SRAM pin setup slack, $level, slow corner" \
+               [format "  %-13s %-8s %7s %11s %9s  %s" mode side paths pins "slack ps" "worst path"]]
+  dict for {mode figures} $results {
+    if {[dict exists $figures error]} {
+      lappend failures "$mode: [dict get $figures error]"
+      lappend lines [format "  %-13s %s" $mode "no figures: [dict get $figures error]"]
+      continue
+    }
+    foreach side {inputs outputs} {
+      set figure [dict get $figures $side]
+      set pins "[dict get $figure pins]/[dict get $figure of]"
+      if {![dict get $figure paths]} {
+        lappend lines [format "  %-13s %-8s %7d %11s %9s  %s" $mode $side 0 $pins - "none timed"]
+        # Functional mode must time both sides, since every SRAM is read and written there
+        if {$mode eq "func"} {
+          lappend failures "func: no setup path through the SRAM $side"
+        }
+        continue
+      }
+      set slack [dict get $figure slack]
+      if {$side eq "inputs"} {
+        set path "[dict get $figure other] -> [dict get $figure pin]"
+      } else {
+        set path "[dict get $figure pin] -> [dict get $figure other]"
+      }
+      lappend lines [format "  %-13s %-8s %7d %11s %9.1f  %s" $mode $side [dict get $figure paths] $pins $slack $path]
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set worst [list $slack "$mode $side"]
+      }
+      if {$slack < $margin} {
+        lappend failures "$mode $side: $slack ps at [dict get $figure pin], under the specification's $margin ps"
+      }
+    }
+  }
+  if {![dict size $results]} {
+    lappend failures "no mode timed"
+  }
+  set file [open $table_file w]
+  if {$trial} {
+    puts $file "Trial without extracted parasitics: these figures can't pass\n"
+  }
+  puts $file [join $lines \n]
+  close $file
+  puts [join $lines \n]
+  puts "sram-slack: table in $table_file"
+
+  # Fail a trial after its figures are printed
+  if {$trial} {
+    foreach failure $failures {
+      puts "sram-slack: also $failure"
+    }
+    puts "sram-slack: FAIL: $level: trial without extracted parasitics"
+    return 1
+  }
+  if {[llength $failures]} {
+    foreach failure [lrange $failures 1 end] {
+      puts "sram-slack: also $failure"
+    }
+    puts "sram-slack: FAIL: $level [lindex $failures 0]"
+    return 1
+  }
+  puts "sram-slack: PASS, $level, worst [lindex $worst 0] ps ([lindex $worst 1]) at the slow corner, against the\
+        specification's $margin ps"
+  return 0
 }
 
 if {[info exists flat_library_only]} {
@@ -343,6 +492,15 @@ if {[setting FLAT_CORNER] ne ""} {
     }
   }
   dict set result paths $rows
+
+  # Time the SRAM pins at the slow corner only
+  if {$corner eq "slow"} {
+    if {[catch {sram_setup_slack $out_dir/sram_paths_$mode.rpt} figures]} {
+      set figures [dict create error $figures]
+    }
+    dict set result sram $figures
+    puts "$check_name: $corner $mode, SRAM pins timed"
+  }
   set file [open $out_dir/result_${corner}_$mode.txt w]
   puts $file $result
   close $file
@@ -381,6 +539,7 @@ set table [list [format "%-6s %-13s %9s %10s %9s %10s %12s %12s %12s %12s %13s" 
                 "hold ps" "hold ps" endpoints]]
 set paths {}
 set worst [dict create setup {} hold {}]
+set sram_results [dict create]
 foreach session $sessions {
   lassign $session corner mode
   lassign [dict get $outcome $session] status seconds
@@ -388,11 +547,21 @@ foreach session $sessions {
   if {$status || ![file readable $result_file]} {
     lappend failures "$corner $mode: [session_verdict $out_dir/session_${corner}_$mode.log]"
     lappend table [format "%-6s %-13s %s" $corner $mode "no result, see session_${corner}_$mode.log"]
+    if {$corner eq "slow"} {
+      dict set sram_results $mode [dict create error "no result, see session_${corner}_$mode.log"]
+    }
     continue
   }
   set file [open $result_file]
   set result [read $file]
   close $file
+  if {$corner eq "slow"} {
+    if {[dict exists $result sram]} {
+      dict set sram_results $mode [dict get $result sram]
+    } else {
+      dict set sram_results $mode [dict create error "no SRAM figures in $result_file"]
+    }
+  }
   set keys {setup_wns setup_tns hold_wns hold_tns top_to_slice_setup slice_to_top_setup top_to_slice_hold
             slice_to_top_hold unconstrained}
   set figures {}
@@ -432,19 +601,31 @@ puts [join $table \n]
 puts "$check_name: table in $out_dir/flat_timing.txt, [expr {[clock seconds] - $start}] s in all"
 
 # Judge a trial after its figures are printed, so that it can never pass
+set status 0
 if {[setting FLAT_TRIAL 0]} {
   foreach failure $failures {
     puts "$check_name: also $failure"
   }
-  fail_now "trial without extracted parasitics"
-}
-if {[llength $failures]} {
+  puts "$check_name: FAIL: trial without extracted parasitics"
+  set status 1
+} elseif {[llength $failures]} {
   foreach failure [lrange $failures 1 end] {
     puts "$check_name: also $failure"
   }
-  fail_now [lindex $failures 0]
+  puts "$check_name: FAIL: [lindex $failures 0]"
+  set status 1
+} else {
+  lassign [dict get $worst setup] setup_wns setup_where
+  lassign [dict get $worst hold] hold_wns hold_where
+  puts "$check_name: PASS, [join $corners {, }] in [join $modes {, }], worst setup $setup_wns ps ($setup_where),\
+        worst hold $hold_wns ps ($hold_where)"
 }
-lassign [dict get $worst setup] setup_wns setup_where
-lassign [dict get $worst hold] hold_wns hold_where
-puts "$check_name: PASS, [join $corners {, }] in [join $modes {, }], worst setup $setup_wns ps ($setup_where),\
-      worst hold $hold_wns ps ($hold_where)"
+
+# Judge the SRAM pins of every slice copy on their own line
+if {"slow" ni $corners} {
+  puts "sram-slack: FAIL: flat: the slow corner was not timed"
+  set status 1
+} elseif {[sram_verdict flat $sram_results [setting FLAT_TRIAL 0] $out_dir/sram_slack.txt]} {
+  set status 1
+}
+exit $status
