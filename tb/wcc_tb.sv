@@ -1,13 +1,13 @@
 // Basswood-WCC top-level testbench
 
-module wcc_tb;
+module wcc_tb #(
+  parameter int NUM_SLICES = 6
+);
   import wcc_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Slice count, as the dut is built by default
-  localparam int NUM_SLICES = 6;
   localparam int NUM_SCAN = SLICE_CHAINS * NUM_SLICES + TOP_CHAINS;
 
   // Interface timing
@@ -24,7 +24,8 @@ module wcc_tb;
   localparam int BLOCK_BEATS = 33;
   localparam int IDLE_SLACK = 60;
 
-  // A block hit by a snoop can wait for every other block of the cache at the port
+  // Liveness limit only. Blocks with snoop priority take turns among themselves, so a hit block can wait for every
+  // entry of the cache when all have been snooped. The snoop_order run bounds the other blocks that overtake one.
   localparam int HIT_LEAVE_LIMIT = 32 * NUM_SLICES * BLOCK_BEATS + 1000;
   localparam int MAX_ERRORS = 10;
   localparam int COMBINE_WAIT = 300;
@@ -90,6 +91,7 @@ module wcc_tb;
     longint      first_cycle;
     longint      header_cycle;
     int          taken [2];
+    bit          snoop_priority;
   } copy_t;
 
   // Block that a snoop hit and that has to leave
@@ -98,7 +100,15 @@ module wcc_tb;
     int unsigned prior [2];
     longint      cycle;
     int          ready_cycles;
+    int          tag;
+    int          from;
   } watch_t;
+
+  // Other blocks that left between a hit and the hit block, and those of them without snoop priority
+  typedef struct {
+    int ahead;
+    int plain;
+  } overtaken_t;
 
   // Expected memory contents of one granule; either marks bytes that both ports wrote
   typedef struct {
@@ -169,7 +179,12 @@ module wcc_tb;
   logic               tst_mbist_shift;
   logic               tst_mbist_so;
 
+  // A synthesized top has no parameters, so the slice count is passed down only in a build that asks for it
+`ifdef PASS_NUM_SLICES
+  wcc_top #(.NUM_SLICES(NUM_SLICES)) dut (
+`else
   wcc_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .wr0_valid(wr_valid[0]),
@@ -251,6 +266,7 @@ module wcc_tb;
   snoop_result_t results [int];
   copy_t         copies [$];
   watch_t        watches [$];
+  overtaken_t    overtaken [int];
   logic [255:0]  beat_data [32];
   logic [31:0]   beat_strb [32];
   int            beat_count = 0;
@@ -280,6 +296,7 @@ module wcc_tb;
   int reason_count [4];
   int snoop_hits = 0;
   int snoop_misses = 0;
+  int most_plain_ahead = 0;
 
   // ---------------------------------------------------------------------------------------------
   // Reporting
@@ -788,16 +805,44 @@ module wcc_tb;
     copy.header_cycle = cycle;
     copy.taken[0] = take[0];
     copy.taken[1] = take[1];
+    copy.snoop_priority = reason == REASON_SNOOPED;
+    /* verilator unroll_disable */
+    for (int i = 0; i < watches.size(); i++) begin
+      if (watches[i].block == block) begin
+        copy.snoop_priority = 1'b1;
+      end
+    end
     copies.push_back(copy);
 
     // Snooped blocks that have now left
     /* verilator unroll_disable */
     for (int i = watches.size() - 1; i >= 0; i--) begin
       if (watches[i].block == block && state.consumed[0] >= watches[i].prior[0] && state.consumed[1] >= watches[i].prior[1]) begin
+        count_overtaken(watches[i]);
         watches.delete(i);
       end
     end
   endtask
+
+  // Count the other blocks whose headers left after the hit and before the hit block's own, which is the last copy
+  function automatic void count_overtaken(watch_t watch);
+    overtaken_t count;
+    count.ahead = 0;
+    count.plain = 0;
+    /* verilator unroll_disable */
+    for (int i = watch.from; i < copies.size() - 1; i++) begin
+      if (copies[i].block != watch.block) begin
+        count.ahead++;
+        if (!copies[i].snoop_priority) begin
+          count.plain++;
+        end
+      end
+    end
+    overtaken[watch.tag] = count;
+    if (count.plain > most_plain_ahead) begin
+      most_plain_ahead = count.plain;
+    end
+  endfunction
 
   task automatic take_egress();
     // Valid and payload hold while the receiver is not ready
@@ -901,6 +946,8 @@ module wcc_tb;
         watch.prior[1] = snoop.prior[1];
         watch.cycle = cycle;
         watch.ready_cycles = 0;
+        watch.tag = snoop.tag;
+        watch.from = copies.size();
         watches.push_back(watch);
       end
     end
@@ -1179,12 +1226,12 @@ module wcc_tb;
     end
   endtask
 
-  task automatic config_write(bit set_ctrl, logic [31:0] ctrl, bit set_idle, logic [31:0] idle);
+  task automatic config_write(bit set_ctrl, logic [31:0] ctrl, bit set_idle, logic [31:0] idle, int gap = 0);
     request_t request;
     request.gaddr = {CONFIG_BLOCK, 5'd0};
     request.data = pattern(pattern_tag++);
     request.strb = '0;
-    request.gap = 0;
+    request.gap = gap;
     if (set_ctrl) begin
       request.data[32*REG_CTRL +: 32] = ctrl;
       request.strb[4*REG_CTRL +: 4] = 4'hf;
@@ -1196,8 +1243,8 @@ module wcc_tb;
     write_queue[0].push_back(request);
   endtask
 
-  task automatic flush();
-    config_write(1'b1, 32'h3, 1'b0, 0);
+  task automatic flush(int gap = 0);
+    config_write(1'b1, 32'h3, 1'b0, 0, gap);
   endtask
 
   task automatic set_enable(bit enable);
@@ -1442,6 +1489,9 @@ module wcc_tb;
     note($sformatf("summary: %0d writes, %0d blocks out (filled %0d, evicted %0d, snooped %0d, flushed %0d), %0d snoops (%0d hits), %0d bytes compared",
                    writes_total, copies.size(), reason_count[0], reason_count[1], reason_count[2], reason_count[3],
                    snoop_hits + snoop_misses, snoop_hits, compared));
+    if (overtaken.size() != 0) begin
+      note($sformatf("summary: at most %0d block(s) without snoop priority left ahead of a hit block", most_plain_ahead));
+    end
   endtask
 
   // Reset pulse of exactly the given number of sampled edges, started after the current edge
@@ -2149,6 +2199,185 @@ module wcc_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Snoop order at the egress port
+
+  // Queue three full blocks in every other slice behind a held egress, then snoop one open block of this slice.
+  // Only the blocks that other slices had started before the hit may leave ahead of it. Which slice fills first
+  // changes the state of the collector at the hit, so both orders are run.
+  task automatic hit_behind_queued(int slice, bit downwards, logic [29:0] start);
+    logic [29:0] list [$];
+    logic [29:0] block;
+    snoop_result_t result;
+    string order;
+    int total;
+    int mark;
+    int tag;
+    int s;
+    total = 3 * (NUM_SLICES - 1);
+    order = downwards ? "highest" : "lowest";
+    note($sformatf("snoop order: an open block of slice %0d behind %0d queued blocks, %s slice filled first", slice,
+                   total, order));
+    allowed_reasons = 4'b0101;
+    eg_force_low = 1'b1;
+    mark = copies.size();
+
+    // Queue the full blocks on both ports, one slice after another
+    /* verilator unroll_disable */
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      s = downwards ? NUM_SLICES - 1 - k : k;
+      if (s != slice) begin
+        blocks_of_slice(s, start, 3, list);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 3; i++) begin
+          put_block((s + i) % 2, list[i]);
+        end
+      end
+    end
+
+    // Open one block with a partial granule
+    blocks_of_slice(slice, start, 1, list);
+    block = list[0];
+    put(0, block, 7, partial_strb());
+    wait_sent();
+    wait_cycles(60);
+
+    // Snoop it and let the egress go
+    snoop(block, 1'b1, tag);
+    snoop_result(tag, result);
+    if (results.exists(tag) && !result.hit) begin
+      fail($sformatf("snoop order: the open block %h of slice %0d answered miss", block, slice));
+    end
+    wait_cycles(60);
+    eg_force_low = 1'b0;
+    wait_blocks(mark, total + 1, (total + 1) * BLOCK_BEATS + 500);
+    wait_quiet(50);
+    expect_left(block, mark, REASON_SNOOPED, 32'h1 << 7, "snoop order: the hit block");
+
+    // Check how many blocks overtook it
+    if (!overtaken.exists(tag)) begin
+      fail($sformatf("snoop order: no record of the hit block %h of slice %0d leaving", block, slice));
+    end else if (overtaken[tag].ahead > NUM_SLICES - 1) begin
+      fail($sformatf("snoop order: the hit block %h of slice %0d left after %0d of the %0d queued blocks (%s slice filled first), at most %0d expected (one started in each other slice)",
+                     block, slice, overtaken[tag].ahead, total, order, NUM_SLICES - 1));
+    end else begin
+      note($sformatf("snoop order: the hit block of slice %0d left after %0d of %0d queued blocks", slice,
+                     overtaken[tag].ahead, total));
+    end
+  endtask
+
+  // In every slice, queue a full block, open two blocks and queue two more full blocks behind a held egress, then
+  // snoop every open block. Only the first full block of each slice may leave ahead of the hit blocks.
+  task automatic hits_in_every_slice(logic [29:0] start);
+    logic [29:0] list [$];
+    logic [29:0] chosen [NUM_SLICES][5];
+    int tags [2 * NUM_SLICES];
+    snoop_result_t result;
+    int mark;
+    int hits;
+    int worst;
+    int worst_index;
+    note($sformatf("snoop order: %0d open blocks snooped among %0d queued full blocks", 2 * NUM_SLICES, 3 * NUM_SLICES));
+    allowed_reasons = 4'b0101;
+    eg_force_low = 1'b1;
+    mark = copies.size();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      blocks_of_slice(s, start, 5, list);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 5; i++) begin
+        chosen[s][i] = list[i];
+      end
+    end
+
+    // Queue one full block in every slice
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      put_block(s % 2, chosen[s][0]);
+    end
+    wait_sent();
+    wait_cycles(20);
+
+    // Open two blocks in every slice, then queue two more full blocks
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      put(0, chosen[s][1], 2, partial_strb());
+      put(0, chosen[s][1], 9, ALL_BYTES);
+      put(1, chosen[s][2], 30, partial_strb());
+    end
+    wait_sent();
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      put_block(s % 2, chosen[s][3]);
+      put_block((s + 1) % 2, chosen[s][4]);
+    end
+    wait_sent();
+    wait_cycles(60);
+
+    // Snoop every open block
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      snoop(chosen[s][1], 1'b1, tags[2 * s]);
+      snoop(chosen[s][2], 1'b1, tags[2 * s + 1]);
+    end
+    snoop_result(tags[2 * NUM_SLICES - 1], result);
+    hits = 0;
+    /* verilator unroll_disable */
+    for (int j = 0; j < 2 * NUM_SLICES; j++) begin
+      if (results.exists(tags[j]) && results[tags[j]].hit) begin
+        hits++;
+      end
+    end
+    if (hits != 2 * NUM_SLICES) begin
+      fail($sformatf("snoop order: %0d of %0d snoops of open blocks hit", hits, 2 * NUM_SLICES));
+    end
+
+    // Let the egress go
+    wait_cycles(60);
+    eg_force_low = 1'b0;
+    wait_blocks(mark, 5 * NUM_SLICES, 5 * NUM_SLICES * BLOCK_BEATS + 500);
+    wait_quiet(50);
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      expect_left(chosen[s][1], mark, REASON_SNOOPED, 32'h0000_0204, "snoop order: a hit block with two granules");
+      expect_left(chosen[s][2], mark, REASON_SNOOPED, 32'h4000_0000, "snoop order: a hit block with one granule");
+    end
+
+    // Check the hit block that the most unsnooped blocks overtook
+    worst = -1;
+    worst_index = 0;
+    /* verilator unroll_disable */
+    for (int j = 0; j < 2 * NUM_SLICES; j++) begin
+      if (!overtaken.exists(tags[j])) begin
+        fail($sformatf("snoop order: no record of hit block %0d leaving", j));
+      end else if (overtaken[tags[j]].plain > worst) begin
+        worst = overtaken[tags[j]].plain;
+        worst_index = j;
+      end
+    end
+    if (worst > NUM_SLICES) begin
+      fail($sformatf("snoop order: %0d of the %0d unsnooped blocks left ahead of hit block %h of slice %0d, at most %0d expected (one started in each slice)",
+                     worst, 3 * NUM_SLICES, chosen[worst_index / 2][1 + worst_index % 2], worst_index / 2,
+                     NUM_SLICES));
+    end else if (worst >= 0) begin
+      note($sformatf("snoop order: at most %0d of %0d unsnooped blocks left ahead of a hit block", worst, 3 * NUM_SLICES));
+    end
+  endtask
+
+  task automatic test_snoop_order();
+    logic [29:0] base;
+    base = 30'h00a0_0000;
+    /* verilator unroll_disable */
+    for (int downwards = 0; downwards < 2; downwards++) begin
+      /* verilator unroll_disable */
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        hit_behind_queued(s, downwards[0], base + 30'((downwards * NUM_SLICES + s) * 256));
+      end
+    end
+    hits_in_every_slice(base + 30'h1000);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Evictions
 
   // An idle block leaves no earlier than its window allows, and no later than the window's end plus the blocks
@@ -2507,6 +2736,8 @@ module wcc_tb;
     logic [29:0] block;
     logic [255:0] data;
     request_t request;
+    string wrong;
+    string detail;
     int mark;
     int index;
     int count;
@@ -2666,6 +2897,62 @@ module wcc_tb;
     end
     if (count_copies(base + 30'h5, mark) != 1) begin
       fail("config: three writes to one block did not combine");
+    end
+
+    // A port-0 write that fills a block is stored before a flush that follows it, so the block leaves as filled.
+    // The two are one to four cycles apart, so that both are in the slice pipeline together.
+    note("config: a flush one to four cycles after the port-0 write that fills a block, in every slice");
+    allowed_reasons = 4'b1001;
+    /* verilator unroll_disable */
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      wrong = "";
+      detail = "";
+      /* verilator unroll_disable */
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        blocks_of_slice(s, base + 30'h100 + 30'(16 * spacing), 1, list);
+        block = list[0];
+        mark = copies.size();
+
+        // Write granules 0 to 30 and let them pass
+        /* verilator unroll_disable */
+        for (int g = 0; g < 31; g++) begin
+          put(0, block, g, ALL_BYTES);
+        end
+        wait_sent();
+        wait_cycles(10);
+
+        // Write granule 31 and the flush at the given spacing
+        clear_accepts();
+        put(0, block, 31, ALL_BYTES);
+        flush(spacing - 1);
+        wait_sent();
+        if (accept_count[0] != 2 || accept_last[0] - accept_first[0] != spacing) begin
+          fail($sformatf("config: bench: the flush was accepted %0d cycles after granule 31, not %0d",
+                         accept_last[0] - accept_first[0], spacing));
+        end
+        wait_copy(block, mark, 300, index);
+        wait_quiet(50);
+
+        // Check the header of the filled block
+        if (index >= 0) begin
+          if (count_copies(block, mark) != 1 || copies[index].reason != REASON_FILLED || !copies[index].complete ||
+              copies[index].valid != ALL_BYTES || copies[index].partial != '0) begin
+            if (wrong == "") begin
+              detail = $sformatf("block %h left %0d time(s), first with reason %0d, complete %0d, valid %h, partial %h",
+                                 block, count_copies(block, mark), copies[index].reason, copies[index].complete,
+                                 copies[index].valid, copies[index].partial);
+            end
+            wrong = $sformatf("%s %0d", wrong, s);
+          end
+        end
+      end
+      if (wrong != "") begin
+        fail($sformatf("config: flush accepted %0d cycle(s) after the write that fills a block: in slices%s the block did not leave once as filled and complete (%s)",
+                       spacing, wrong, detail));
+      end else begin
+        note($sformatf("config: flush accepted %0d cycle(s) after the filling write, the block left filled in every slice",
+                       spacing));
+      end
     end
     finish_run();
   endtask
@@ -3375,7 +3662,13 @@ module wcc_tb;
     tst_mbist_start = 1'b0;
     tst_mbist_shift = 1'b0;
     rst_n = 1'b0;
-    $display("bench: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    $display("bench: test %s, seed %0d, %0d slices, clock period %0.3f ns", test_name, seed, NUM_SLICES, period_ns);
+`ifndef PASS_NUM_SLICES
+    if (NUM_SLICES != 6) begin
+      fail($sformatf("bench: built for %0d slices without PASS_NUM_SLICES defined, so the dut keeps six", NUM_SLICES));
+      finish_bench();
+    end
+`endif
 
     // Initial reset
     repeat (RESET_CYCLES + 4) @(posedge clk);
@@ -3414,6 +3707,14 @@ module wcc_tb;
     wait (test_go);
     if (test_name == "snoop") begin
       test_snoop();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "snoop_order") begin
+      test_snoop_order();
       finish_bench();
     end
   end
@@ -3468,8 +3769,8 @@ module wcc_tb;
 
   initial begin
     wait (test_go);
-    if (!(test_name inside {"workload", "raster", "partial", "snoop", "evict", "config", "backpressure", "reset", "mbist",
-                            "random"})) begin
+    if (!(test_name inside {"workload", "raster", "partial", "snoop", "snoop_order", "evict", "config", "backpressure",
+                            "reset", "mbist", "random"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end

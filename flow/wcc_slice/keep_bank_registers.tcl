@@ -13,3 +13,4 @@ select -list {wcc_sram_bank*/t:$dff}
 # top) into the bank data select beside the banks, and slice run 14's eg_ready paths ran 120 um south and back
 # (-64.3 ps at SS). Kept wires bound the logic that synthesis may restructure, so eg_ready meets only the last mux.
 setattr -set keep 1 wcc_slice_egress*/w:out_next_data wcc_slice_egress*/w:out_next_strb
+setattr -set keep 1 wcc_slice_egress*/w:urgent_if_kept wcc_slice_egress*/w:urgent_if_sent

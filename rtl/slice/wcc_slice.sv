@@ -91,6 +91,7 @@ module wcc_slice
   logic         select_valid;
   logic [31:0]  select_entry;
   logic [31:0]  urgent_entries;
+  logic [31:0]  waiting_entries;
 
   // egress
   logic         start_valid;
@@ -180,6 +181,7 @@ module wcc_slice
     .select_valid(select_valid),
     .select_entry(select_entry),
     .urgent_entries(urgent_entries),
+    .waiting_entries(waiting_entries),
     .start_valid(start_valid),
     .start_entry(start_entry),
     .header_entry(read_entry),
@@ -251,6 +253,7 @@ module wcc_slice
     .select_valid(select_valid),
     .select_entry(select_entry),
     .urgent_entries(urgent_entries),
+    .waiting_entries(waiting_entries),
     .busy_entries(busy_entries),
     .start_valid(start_valid),
     .start_entry(start_entry),

@@ -12,6 +12,7 @@ module wcc_slice_egress
   input  logic         select_valid,
   input  logic [31:0]  select_entry,
   input  logic [31:0]  urgent_entries,
+  input  logic [31:0]  waiting_entries,
   input  logic [31:0]  busy_entries,
   output logic         start_valid,
   output logic [31:0]  start_entry,
@@ -67,7 +68,6 @@ module wcc_slice_egress
   logic [31:0]  entry_onehot_q;
   logic [4:0]   entry_q;
   logic [4:0]   granule_q;
-  logic         urgent_q;
   logic [31:0]  row_valid_q;
   logic [31:0]  row_full_q;
   logic         row_clk;
@@ -78,7 +78,6 @@ module wcc_slice_egress
   logic [1:0]   item_kind_q [4];
   logic         item_last_q [4];
   logic [4:0]   item_entry_q [4];
-  logic         item_urgent_q [4];
   logic [3:0]   item_live_q;
   logic [3:0]   item_ready_q;
   logic [3:0]   item_lost_q;
@@ -105,9 +104,17 @@ module wcc_slice_egress
   logic [255:0] out_data_q;
   logic [31:0]  out_strb_q;
   logic         out_hdr_q;
-  logic         out_urgent_q;
   logic [4:0]   out_entry_q;
   logic         out_clk;
+
+  // block whose last beats or header have not yet reached the output register
+  logic [31:0]  previous_onehot_q;
+  logic         previous_live_q;
+  logic         urgent_ahead;
+  logic         previous_urgent;
+  logic         urgent_if_kept;
+  logic         urgent_if_sent;
+  logic         urgent_waiting_q;
 
   logic         out_free;
   logic [3:0]   arriving;
@@ -224,7 +231,6 @@ module wcc_slice_egress
       entry_onehot_q <= select_entry;
       entry_q <= encode(select_entry);
       granule_q <= 5'd0;
-      urgent_q <= |(select_entry & urgent_entries);
     end else if (push) begin
       granule_q <= granule_q + 5'd1;
     end
@@ -273,7 +279,6 @@ module wcc_slice_egress
       item_kind_q[item_tail_q] <= kind;
       item_last_q[item_tail_q] <= last;
       item_entry_q[item_tail_q] <= entry_q;
-      item_urgent_q[item_tail_q] <= urgent_q;
     end
   end
 
@@ -422,7 +427,6 @@ module wcc_slice_egress
       out_strb_q <= out_next_strb;
       if (!header_pending_q) begin
         out_entry_q <= item_entry_q[item_head_q];
-        out_urgent_q <= item_urgent_q[item_head_q];
       end
     end
   end
@@ -439,8 +443,38 @@ module wcc_slice_egress
   assign eg_data = out_data_q;
   assign eg_strb = out_strb_q;
   assign eg_hdr = out_hdr_q;
-  assign eg_urgent = out_urgent_q;
+  assign eg_urgent = urgent_waiting_q;
   assign eg_entry = out_entry_q;
+
+  // Keep the block that finished reading until its header is loaded
+  // Beats of at most two blocks wait in the slice, because the queue holds four beats of a block of 32.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_live_q <= 1'b0;
+    end else begin
+      previous_live_q <= finishing | (previous_live_q & ~(out_free & header_pending_q));
+    end
+    if (finishing) begin
+      previous_onehot_q <= entry_onehot_q;
+    end
+  end
+
+  // Flag a block with snoop priority at or behind the beat on the pins
+  // A header counts with the block after it, so the flag is low with the last header of the last such block on
+  // the pins, and the collector can leave this slice at that header. The flag is formed for both outcomes of
+  // eg_ready, as wires that synthesis keeps, so that the late eg_ready meets only the last mux.
+  assign urgent_ahead = |(urgent_entries & (waiting_entries | ({32{active_q}} & entry_onehot_q)));
+  assign previous_urgent = previous_live_q & |(urgent_entries & previous_onehot_q);
+  assign urgent_if_kept = urgent_ahead | previous_urgent;
+  assign urgent_if_sent = urgent_ahead | (previous_urgent & ~header_pending_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      urgent_waiting_q <= 1'b0;
+    end else begin
+      urgent_waiting_q <= out_free ? urgent_if_sent : urgent_if_kept;
+    end
+  end
 
   // Arm the checks after reset
   logic checks_armed;

@@ -35,6 +35,7 @@ module wcc_slice_tag
   output logic         select_valid,
   output logic [31:0]  select_entry,
   output logic [31:0]  urgent_entries,
+  output logic [31:0]  waiting_entries,
   input  logic         start_valid,
   input  logic [31:0]  start_entry,
   input  logic [31:0]  header_entry,
@@ -319,6 +320,11 @@ module wcc_slice_tag
             if (start_valid & start_entry[e]) begin
               state_q[e] <= DRAINING;
             end
+            // A write that passed T before the entry was queued may complete the block. The full flag arrives
+            // three cycles after that write, and the block cannot start before its write has left M.
+            if (full_entries[e]) begin
+              reason_q[e] <= REASON_FILLED;
+            end
           end
           default: begin
             if (release_onehot[e]) begin
@@ -367,6 +373,7 @@ module wcc_slice_tag
   assign select_valid = select_valid_q & |(select_q & queued_entries);
   assign select_entry = select_q;
   assign urgent_entries = urgent_q;
+  assign waiting_entries = queued_entries;
   assign release_valid = egd_valid_q;
   assign release_entry = egd_entry_q;
   assign wr_done_valid = wr_done_valid_q;

@@ -54,6 +54,7 @@
       "+test=raster",
       "+test=partial",
       "+test=snoop",
+      "+test=snoop_order",
       "+test=evict",
       "+test=config",
       "+test=backpressure",
