@@ -176,7 +176,7 @@ The external delays are given against ``clk`` at the pin, as maximum delays with
      - out
      - north
      - 500 ps
-     - Every slice has finished. Stays high until reset or the next start.
+     - Every slice has finished. Stays high until reset or a new start (section MBIST and scan pins).
    * - ``tst_mbist_pass``
      - 1
      - out
@@ -257,8 +257,9 @@ MBIST and scan pins
 
 To run MBIST, you hold ``rst_n`` low, set ``tst_mbist_mode`` to 1 with ``tst_scan_mode`` and ``tst_scan_en`` at 0,
 and release ``rst_n``. A rise of ``tst_mbist_start`` then starts the march in every slice. ``tst_mbist_done`` rises
-when every slice has finished and stays high until reset or the next start. ``tst_mbist_pass`` is then 1 if every
-SRAM passed.
+when every slice has finished, and ``tst_mbist_pass`` is then 1 if every SRAM passed. Both stay high until reset, or
+until a new start, which takes them low after the edge that follows the first edge that samples ``tst_mbist_start``
+high again.
 
 The ``9 * NUM_SLICES`` results (54 with six slices) stand in a register in which bit ``9*s + b`` is 1 when bank
 ``b`` of slice ``s`` passed (banks 0 to 7 hold data and bank 8 the masks). ``tst_mbist_so`` is bit 0 of that
@@ -295,8 +296,9 @@ Where requests meet
      - The order is free. The write's bytes leave either in that block or in a later copy, never in an earlier one
        and never twice.
    * - A write finds no FREE entry
-     - It waits and holds the write bus, so both readies fall once the buffers fill. If all 32 entries of its
-       slice are OPEN, the oldest is evicted for it.
+     - It waits in its slice. Writes to other slices pass it until that slice's input buffer is full, the next
+       write for that slice then stops the write bus, and both readies fall once the buffers fill. If all 32
+       entries of its slice are OPEN, the oldest is evicted for it.
    * - A write and a snoop on one block
      - A write accepted before the snoop, or in the same cycle on either port, is stored before the snoop is
        matched, so the snoop hits and its bytes leave before any later miss. A write accepted after the snoop is
@@ -339,8 +341,12 @@ Where requests meet
      - They never meet. ``tst_mbist_mode`` selects the BIST mux and changes only in reset, and in MBIST mode no
        functional port accepts. The SRAM contents are lost, so a reset must follow before functional use.
    * - Two slices' blocks at one egress stage
-     - A block holds a stage from its first beat to its header. Blocks with snoop priority go first, otherwise the
-       slices take turns.
+     - A block holds a stage from its first beat to its header. Each stage rotates over its inputs (the stage
+       upstream and its own slices) a block each, so with every slice busy a western slice gets a smaller share of
+       the port. At a block boundary, inputs whose ``eg_urgent`` flag is high go first, by the rule of the
+       specification's section Egress. A snooped block leaves after at most ``NUM_SLICES - 1`` other blocks that
+       had started before the hit. With several slices each holding snooped blocks, at most ``NUM_SLICES`` blocks
+       without snoop priority leave before the last snooped one.
    * - Reset in mid-block
      - ``eg_valid`` falls at the edge that the specification's section Reset gives and the block is never resumed.
        The receiver, which shares the reset, discards it. The first block after reset starts with granule 0.
@@ -353,11 +359,9 @@ Slice ports
 
 ``wcc_slice`` is hardened, so its ports are budgeted. Every port except ``clk``, the three static mode inputs, the
 scan pins and ``eg_ready`` (section Egress handshake) is registered inside the slice next to its pin. All pins are
-on the north edge. The first split gives each registered
-port 640 ps of external delay (the top's 550 ps and the 90 ps reserve), which leaves the slice 330 ps from pin to
-flop or flop to pin. The final budgets and every hold budget are set from placed timing.
-
-.. figure pending: final setup and hold budget of each slice port group, from placed timing
+on the north edge. Every port apart from ``clk`` and the static mode inputs has 640 ps of external delay (the top's
+550 ps and the 90 ps reserve) with a minimum of 0 ps, counted from the mean clock arrival at the slice's registers,
+which leaves the slice 330 ps from pin to flop or flop to pin.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +370,7 @@ flop or flop to pin. The final budgets and every hold budget are set from placed
    * - Name
      - Width
      - Dir
-     - First budget
+     - Budget
      - Meaning
    * - ``clk``
      - 1
@@ -425,7 +429,8 @@ flop or flop to pin. The final budgets and every hold budget are set from placed
      - 1
      - out
      - 640 ps
-     - The block has snoop priority. Constant across its beats.
+     - High while a block with snoop priority waits in the slice at or behind the beat on these pins. A header
+       beat counts with the block after it, so the flag is low with the header of the last such block. Registered.
    * - ``eg_entry[4:0]``
      - 5
      - out
@@ -456,7 +461,7 @@ flop or flop to pin. The final budgets and every hold budget are set from placed
    * - ``tst_scan_in[15:0]``, ``tst_scan_out[15:0]``
      - 16, 16
      - in, out
-     - pending
+     - 640 ps
      - Ends of the 16 chains, wired to their first and last flops. Timed in ``scan_shift``.
    * - ``bist_start``
      - 1

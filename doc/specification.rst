@@ -28,9 +28,9 @@ beats and a 16-byte header. Blocks also leave when they are evicted, snooped or 
 leaves as it is, with the byte mask of every granule. With full blocks written in block order the cache sustains
 32 granules every 33 cycles (about 31 GB/s), which is the rate of the egress port.
 
-A coherent reader can ask through the snoop port whether a block is still held. A hit sends the block out ahead of
-other blocks, and a miss tells the reader that every byte written to the block before the snoop has left through
-the egress port.
+A coherent reader can ask through the snoop port whether a block is still held. A hit sends the block out with
+priority over other blocks, and a miss tells the reader that every byte written to the block before the snoop has
+left through the egress port.
 
 Addresses and slice hash
 ------------------------
@@ -84,16 +84,20 @@ An OPEN entry is queued for one of these reasons, which the header reports:
 * snooped, when a snoop hits it
 * flushed, when a flush command reaches the slice
 
+A block that a write completes after the entry was queued, because the write had passed stage T first, leaves as
+filled whatever queued it.
+
 A granule becomes full when a write with every strobe bit set reaches it, and it stays full when a partial write
 follows. A granule that only partial writes have reached is partial, even if their strobes together cover every
 byte, because the granule state is set as the write leaves stage R, before the merged mask exists. Such a block
 leaves as evicted, snooped or flushed and never as filled.
 
-A write that finds no FREE entry waits in stage T and holds the write bus behind it. Only when all 32 entries are
-OPEN is the oldest-allocated OPEN entry queued as evicted, once for each waiting write, so a slice whose entries are
-QUEUED or DRAINING waits for the egress instead of breaking up blocks that are still filling. This keeps raster
-writes whole. A raster of the full combining width still runs at little more than half the rate, because a tile
-row's blocks all fill on its last line and the next row waits for entries while they drain.
+A write that finds no FREE entry waits in stage T. Writes to other slices pass it until its slice's input buffer is
+full, the next write for that slice then stops the write bus, and the port readies fall once the buffers fill. Only
+when all 32 entries are OPEN is the oldest-allocated OPEN entry queued as evicted, once for each waiting write, so a
+slice whose entries are QUEUED or DRAINING waits for the egress instead of breaking up blocks that are still
+filling. This keeps raster writes whole. A raster of the full combining width still runs at little more than half
+the rate, because a tile row's blocks all fill on its last line and the next row waits for entries while they drain.
 
 Idle eviction counts ticks of 64 cycles. Each entry has an age counter that a write to it clears and each tick
 increments, saturating at 15. An OPEN entry whose age is at least the configured limit (``IDLE_LIMIT``, not zero)
@@ -181,15 +185,26 @@ complete flag and the valid and partial bitmaps of the granules, in the layout g
 (section Egress block and header). The header never leaves ahead of the block's last data beat, and beats of two
 blocks never interleave.
 
-The egress collector runs eastward along the top with a register stage after every two slices. A block holds a
-stage from its first beat to its header. Blocks with snoop priority win at each stage, otherwise the slices take
-turns, and switching from one block to the next costs no cycle. The egress port has a skid buffer and an output
-register at the east edge.
+The egress collector runs eastward along the top with a register stage after every two slices. The inputs of a
+stage are the stage upstream and its own slices. A block holds a stage from its first beat to its header, and
+switching from one block to the next costs no cycle. Each stage rotates over its inputs a block each, so with every
+slice busy a western slice gets a smaller share of the port (with six slices, a third each for slices 4 and 5, a
+ninth each for slices 2 and 3 and an eighteenth each for slices 0 and 1). The egress port has a skid buffer and an
+output register at the east edge.
+
+Blocks with snoop priority win at each stage, steered by a flag that runs along the collector. A slice asserts
+``eg_urgent`` while a block with snoop priority waits in it at or behind the beat on its egress pins, and each stage
+forms the same flag for its own output from its inputs' flags and the beats it holds, one cycle later. A block that
+has started at a stage (its first beat taken) always finishes there first. At a block boundary a stage serves only
+inputs whose flag is high, and it waits on such an input until its beats arrive. After a header it stays on the same
+input while that input's flag is high, and otherwise it takes the next flagged input in turn. With no flag high, the
+stage rotates as above. The interface description (section Where requests meet) gives how many other blocks can
+leave ahead of a snooped one.
 
 When the port accepts a header beat, it registers the slice and entry at that edge, and the report steps back west
-one stage a cycle. It reaches the pins of slices 4 and 5 one cycle after the port's register, those of slices 2 and
-3 two cycles after it and those of slices 0 and 1 three cycles after it. The slice registers it at its pins and
-frees the entry at the next edge.
+one stage a cycle. It reaches the pins of slices ``2h`` and ``2h+1`` (stage ``h``, counted from 0 at the west end)
+``ceil(NUM_SLICES/2) - h`` cycles after the port's register. With six slices that is one cycle for slices 4 and 5
+and three for slices 0 and 1. The slice registers it at its pins and frees the entry at the next edge.
 
 Snoop
 -----
@@ -209,9 +224,9 @@ either port, has passed stage T. Writes to other blocks never hold it. The top t
 returns the number in the cycle after the write passes T. A port's ready falls while no slot is free. The table is
 sized so that this does not limit the full rate.
 
-The response comes exactly 7 cycles after the accepting edge when no earlier write to the block is in flight and no
-earlier snoop is waiting, within the limit of 8 cycles. Edges are counted from the edge that accepts the snoop at
-the pins (top RTL at commit a8142f3, slice RTL at commit a9e7bca):
+The response comes exactly 7 cycles after the accepting edge, for every slice count, when no earlier write to the
+block is in flight and no earlier snoop is waiting, within the limit of 8 cycles. Edges are counted from the edge
+that accepts the snoop at the pins (top RTL at commit a8142f3, slice RTL at commit a9e7bca):
 
 =======  ===================================================================================================
 Edge     Register that loads
@@ -222,7 +237,7 @@ Edge     Register that loads
 3        Input register of every slice
 4        Tag match result inside the slice
 5        Answer register at the slice pins. An OPEN entry that hit is queued as snooped at this edge.
-6        Gather register, the OR of the six answers
+6        Gather register, the OR of the ``NUM_SLICES`` answers
 7        Output register at the east pins, so ``sn_rsp_valid`` and ``sn_rsp_hit`` are high after this edge
 =======  ===================================================================================================
 
@@ -233,10 +248,11 @@ broadcast now starts at a flop, at the cost of one cycle of the two that the lim
 A data write accepted at the snoop's own edge, on either port, holds the snoop until it has passed stage T. A write
 accepted one edge later does not.
 
-``sn_req_ready`` comes from a counter of five credits at the east pins. A snoop takes a credit when it is accepted
-and returns it when it is sent on to the slices, so with no snoop held the port takes one snoop every cycle. The
-path is in order, so a snoop held by a write to its block also holds the snoops behind it, and the ready is low while
-all five credits are out.
+``sn_req_ready`` comes from a counter of five credits at the east pins. A snoop takes a credit when it is accepted,
+and the credit counts again two edges after the issue register sends the snoop on to the slices (edge 4 when nothing
+holds the snoop). With no snoop held the port therefore takes one snoop every cycle. The path is in order, so a
+snoop held by a write to its block also holds the snoops behind it, and the ready is low while all five credits are
+out.
 
 Configuration
 -------------
@@ -514,12 +530,10 @@ SRAM clock buffers hang one level up, on the quarter buffers, and are sized for 
 root and the trunk to the slice clock pins are SLVT, buffers ahead of the slice trunk's leaf buffers bring the slice
 clock pins together, and the top's registers are balanced to the slices' flops as the slice view gives them.
 
-Measured on slice run 14 and top run 17 (``make checks-clock-tree``), the slice clock pins arrive at 208.6 to
-237.6 ps, within their 280 ps, and the slices' flops at 504.7 to 608.2 ps, since the slice's own tree takes about
-313 to 373 ps against its 280 ps. The top's latest registers, under the collector hops' clock gates, reach 617.4 ps,
-and the spread over both levels is 129.5 ps at SS and 139.4 ps at FF: both limits are not yet met. From top run 16
-the top's clock nets are routed on M6 and M7, and from top run 17 the tree step leaves no register that takes or
-drives a port more than 30 ps ahead of the balance target, which brought the top's port skew within its 50 ps.
+The top's clock nets are routed on M6 and M7. Its tree step leaves no register that takes or drives a port more
+than 30 ps ahead of the balance target, to keep the top's port skew within 50 ps. ``make checks-clock-tree``
+measures the arrivals across both levels, and the README's table of targets (row Insertion delay and skew) gives the
+latest figures against these budgets.
 
 Port budgets
 ------------
@@ -543,11 +557,9 @@ Reserve for skew and derate between levels    90 ps
 
 The reserve covers what neither level sees alone. The unshared tree is about 280 ps on each side, and its 5% derate
 on launch and capture costs about 28 ps. The flop spread of 60 ps adds to that, which gives 88 ps. The slice's own
-constraints therefore set 640 ps of external delay (550 + 90) on its registered ports, counted from the mean clock
-arrival at its registers, and flat timing across both levels proves the reserve. The final budgets are set from
-placed timing and written into the slice's own sign-off configuration.
-
-.. figure pending: final slice port budgets from placed timing, and the flat timing result
+constraints therefore set 640 ps of external delay (550 + 90) with a minimum of 0 ps on every port apart from
+``clk``, counted from the mean clock arrival at its registers, and its own sign-off configuration holds the same
+budgets. Flat timing across both levels proves the reserve, and the README's table of targets gives its result.
 
 Power grid and IR drop
 ----------------------
@@ -556,13 +568,12 @@ The slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. 
 across their M4 pins. The top adds M7 and M8 straps over the whole die, joined by vias to the slices' M6 pins, and
 is fed at points on M8 at most 50 um apart, which stand for the cluster grid. ``flow/wcc_top/power_sources.tcl``
 (``make top-power-sources``) writes them from the floorplan into ``flow/wcc_top/power_sources.toml``, which the
-top's sign-off configuration includes: for each rail, 160 points, 50 um apart in x along ten rows of M8 straps that
-lie at most 43.2 um apart in y, each point on a strap of its own rail.
+top's sign-off configuration includes. Each rail has 144 points, 50 um apart in x along nine rows of M8 straps
+44.8 um apart in y, each point on a strap of its own rail.
 
 Static IR drop must stay within 3% on each rail, counting 2.5 mW for each SRAM (22.5 mW a slice). The drops of the
 two levels add, so the slice is allowed 1.0% and the top 2.0% (7 mV and 14 mV at the typical supply of 0.70 V).
-
-.. figure pending: static IR drop of the slice and the top
+The measured drops are in the README's table of targets.
 
 Ordering models
 ---------------
@@ -648,4 +659,9 @@ c2ef170    Top: the in-flight queue entries and the snoop issue register are wri
            registers' next beat is a wire that synthesis keeps, so that ``eg_ready`` meets only the last mux in front
            of each register (-64.3 ps; synthesis had merged the load select into the bank data select). Behaviour at
            the ports is unchanged; the bench passes at both levels.
+69dec96    Top and slice: the egress collector keeps snoop priority along its stages (section Egress), since a
+           snooped block could leave after blocks that started after the snoop (bench run ``snoop_order``: 9 of 15
+           blocks ahead against 5). Slice: a QUEUED entry whose last granule arrives from a write that passed T
+           before it was queued takes reason filled, since a flush 1 to 3 cycles after the completing port 0 write
+           left the block flushed (bench run ``config``).
 =========  ===========================================================================================================

@@ -169,7 +169,8 @@ To run the march, you:
    logic runs from edge 4 (Basswood-WCC specification, section Reset). The netlist testbench waits 20 cycles and
    the RTL bench 40.
 3. Raise ``tst_mbist_start`` and keep it high. Only its rise is used.
-4. Wait for ``tst_mbist_done``. It stays high until reset or the next rise of ``tst_mbist_start``.
+4. Wait for ``tst_mbist_done``. It stays high until reset, or until the edge that follows the first edge that
+   samples ``tst_mbist_start`` high again.
 5. Read ``tst_mbist_pass``. It is 1 when all 54 SRAMs passed.
 6. If it is 0, shift out the result register to find the SRAMs that failed.
 7. Reset with ``tst_mbist_mode`` at 0 before functional use. The SRAM contents are lost.
