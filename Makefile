@@ -4,7 +4,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci ci-rtl ci-early-alone ci-lock ci-function ci-coverage ci-mutants ci-model ci-reset ci-slice-place ci-early signoff help
+.PHONY: all ci ci-rtl ci-early-alone ci-lock ci-function ci-coverage ci-mutants ci-model ci-reset ci-bench-8 ci-slice-place ci-early signoff help
 
 all: help
 
@@ -51,6 +51,9 @@ ci-model: model-test
 # Four-state reset simulation of the RTL
 ci-reset: checks-reset-rtl
 
+# Snoop order at eight slices, the largest count that the RTL takes
+ci-bench-8: bench-8
+
 # Slice through placement, held to its floorplan and scan targets
 ci-slice-place: slice-place slice-check
 
@@ -65,7 +68,7 @@ ci-early: ci-slice-place
 # so that the two together keep within the machine's cores; each step writes its own folder, and each side runs its
 # own steps one at a time (-j 1).
 ci-rtl:
-	$(MAKE) --no-print-directory -j 1 ci-model ci-reset ci-function ci-coverage ci-mutants
+	$(MAKE) --no-print-directory -j 1 ci-model ci-reset ci-bench-8 ci-function ci-coverage ci-mutants
 
 ci-early-alone:
 	$(MAKE) --no-print-directory -j 1 ci-early

@@ -90,7 +90,9 @@ slice-pins:
 
 # Move named cells on 5_route (flow/lib/eco_move.tcl), with only their nets routed again: SLICE_MOVES lists
 # "instance dx dy" in um. Slice run 16c moved its quarter clock buffer clk_quarter_5 out of the mask bank's grid halo,
-# whose rows have no via from the rails to the straps (sign-off read 1.127% of static drop on VSS there).
+# whose rows had no via from the rails to the straps (sign-off read 1.127% of static drop on VSS there). The rows
+# are now cut clear of the grid halo (SRAM_GRID_HALO in config.mk), so neither slice-final nor make signoff runs this
+# stage; the default move names a cell of slice run 16 and runs with the flow of 094f4ac.
 ECO_MOVE_SCRIPT := $(SLICE_ROOT)/flow/lib/eco_move.tcl
 SLICE_MOVES ?= clk_quarter_5 0 2.16
 slice-eco-move:

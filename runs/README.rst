@@ -34,6 +34,8 @@ Run    Netlist                Stage        WNS (ps)  TNS (ps)    Hold   Overflow
        three halves, VT
 16b    second fix-up, pins    6 extracted  -10.3     n/a         +11.8  0                   0    n/a          slice_16_routed.rst
 16c    pins, move, skew ECOs  6 extracted  +0.68     0.0         +11.2  0                   0    n/a          slice_16_routed.rst
+17     collector flag, rows   6 extracted  +4.45     0.0         +6.4   0                   0    n/a          slice_17_routed.rst
+       clear of grid halo
 =====  =====================  ===========  ========  ==========  =====  ==================  ===  ===========  ===============================
 
 Area is every placed instance, SRAMs included, over a core of 33,615 um2 (run 01), 35,585 um2 (run 02),
