@@ -382,7 +382,8 @@ Top, run 03 (six slices)                               7,556     473 on fifteen,
 
 The second RTL round brings the slice to 8,789 flops (about 550 a chain) and the top to 7,558. Its chains are
 counted again at its next placement. From slice run 12 synthesis keeps each SRAM bank's own registers, and the slice
-has 8,833 flops (553 on the longest chain); with the reset pipeline's copies kept the top has 7,605.
+has 8,833 flops (553 on the longest chain); with the reset pipeline's copies kept the top has 7,605. The collector's
+snoop priority flag (RTL of 69dec96) brings them to 8,887 (556 on the longest chain) and 7,611.
 
 Throughput measurement
 ----------------------

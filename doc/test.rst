@@ -211,13 +211,13 @@ Checks and their status
 ===========================================  ==============================  ============================================
 Check                                        Database                        Result
 ===========================================  ==============================  ============================================
-``scripts/chain_report.tcl``, slice          slice run 14, routed            PASS, 16 chains, every one of 8,833 flops on
+``scripts/chain_report.tcl``, slice          slice run 17, routed            PASS, 16 chains, every one of 8,887 flops on
                                                                              exactly one chain
 ``scripts/chain_report.tcl``, top            top run 17, routed              PASS, 112 chains, every one of the top's
                                                                              7,605 flops on exactly one chain
-``scripts/scan_shift_sim.sh``, slice         slice run 14, routed            PASS, 16 chains, longest 553 flops
+``scripts/scan_shift_sim.sh``, slice         slice run 17, routed            PASS, 16 chains, longest 556 flops
 ``scripts/scan_shift_sim.sh``, top           top run 17 and slice run 14     PASS, 112 chains, longest 553 flops
-``scripts/mbist_netlist_sim.sh``, slice      slice run 14, routed            PASS, 9 SRAMs in 2,566 cycles
+``scripts/mbist_netlist_sim.sh``, slice      slice run 17, routed            PASS, 9 SRAMs in 2,566 cycles
 ``scripts/mbist_netlist_sim.sh``, top        top run 17 and slice run 14     PASS, 54 SRAMs in 2,570 cycles, result
                                                                              bits shifted out and checked
 RTL bench ``+test=mbist``                    RTL at commit c46334d           PASS, 54 SRAMs in 2,570 cycles
