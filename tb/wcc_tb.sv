@@ -240,6 +240,7 @@ module wcc_tb #(
   // MBIST observation
   bit     mbist_start_before = 1'b0;
   longint mbist_start_edge = -1;
+  longint mbist_fall_edge = -1;
   longint mbist_done_edge = -1;
   bit     mbist_bits [$];
 
@@ -1174,9 +1175,13 @@ module wcc_tb #(
     if (armed) begin
       if (tst_mbist_start && !mbist_start_before) begin
         mbist_start_edge = cycle;
+        mbist_fall_edge = -1;
         mbist_done_edge = -1;
       end
-      if (tst_mbist_done && mbist_done_edge < 0 && mbist_start_edge >= 0) begin
+      if (!tst_mbist_done && mbist_fall_edge < 0 && mbist_start_edge >= 0) begin
+        mbist_fall_edge = cycle;
+      end
+      if (tst_mbist_done && mbist_done_edge < 0 && mbist_fall_edge >= 0) begin
         mbist_done_edge = cycle;
       end
       if (tst_mbist_shift) begin
@@ -1888,6 +1893,125 @@ module wcc_tb #(
     end
   endtask
 
+  // Open 32 blocks in every slice behind a held egress, snoop one group of them and then queue the others, either
+  // evicted by a second write each while combining is off or filled by their other 31 granules. Each block has
+  // its own 7-bit code with three ones and is snooped in the rounds of its ones, so for any two blocks of a slice
+  // there is a round in which one is queued while the other waits as snooped. Every header must keep the reason of
+  // its own block.
+  task automatic snoop_then_queue(logic [29:0] start, bit fill);
+    localparam int ROUNDS = 7;
+    logic [6:0] code [32];
+    logic [29:0] list [$];
+    logic [29:0] every [32 * NUM_SLICES];
+    int tags [32 * NUM_SLICES];
+    snoop_result_t result;
+    int count;
+    int mark;
+    int last;
+    int hits;
+    int snooped;
+    int g;
+
+    // Take the first 32 codes with three ones
+    count = 0;
+    /* verilator unroll_disable */
+    for (int value = 0; value < 128 && count < 32; value++) begin
+      if ($countones(7'(value)) == 3) begin
+        code[count] = 7'(value);
+        count++;
+      end
+    end
+
+    /* verilator unroll_disable */
+    for (int round = 0; round < ROUNDS; round++) begin
+      note($sformatf("snoop: round %0d of %0d, snoops then %s among 32 open blocks of every slice", round + 1,
+                     ROUNDS, fill ? "fills" : "evictions"));
+      allowed_reasons = fill ? 4'b0101 : 4'b0110;
+      eg_force_low = 1'b1;
+      mark = copies.size();
+
+      // Open one block in every entry
+      /* verilator unroll_disable */
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        blocks_of_slice(s, start + 30'(round * 'h400), 32, list);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 32; i++) begin
+          every[32 * s + i] = list[i];
+        end
+      end
+      /* verilator unroll_disable */
+      for (int i = 0; i < 32; i++) begin
+        /* verilator unroll_disable */
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          put(0, every[32 * s + i], i, fill ? ALL_BYTES : partial_strb());
+        end
+      end
+      wait_sent();
+      wait_cycles(40);
+
+      // Snoop this round's group
+      last = 0;
+      snooped = 0;
+      /* verilator unroll_disable */
+      for (int j = 0; j < 32 * NUM_SLICES; j++) begin
+        if (code[j % 32][round]) begin
+          snoop(every[j], 1'b1, tags[j]);
+          last = j;
+          snooped++;
+        end
+      end
+      snoop_result(tags[last], result, 4000);
+      hits = 0;
+      /* verilator unroll_disable */
+      for (int j = 0; j < 32 * NUM_SLICES; j++) begin
+        if (code[j % 32][round] && results.exists(tags[j]) && results[tags[j]].hit) begin
+          hits++;
+        end
+      end
+      if (hits != snooped) begin
+        fail($sformatf("snoop: %0d of %0d snoops of open blocks hit", hits, snooped));
+      end
+      wait_cycles(10);
+
+      // Fill the rest, or evict them with combining off
+      if (!fill) begin
+        set_enable(1'b0);
+      end
+      /* verilator unroll_disable */
+      for (int j = 0; j < 32 * NUM_SLICES; j++) begin
+        if (!code[j % 32][round]) begin
+          /* verilator unroll_disable */
+          for (int k = 1; k < (fill ? 32 : 2); k++) begin
+            put(fill ? j % 2 : 0, every[j], (j + k) % 32, ALL_BYTES);
+          end
+        end
+      end
+      if (!fill) begin
+        set_enable(1'b1);
+      end
+      wait_sent();
+      wait_cycles(40);
+
+      // Drain and check every reason
+      eg_force_low = 1'b0;
+      wait_blocks(mark, 32 * NUM_SLICES, 32 * NUM_SLICES * BLOCK_BEATS + 500);
+      /* verilator unroll_disable */
+      for (int j = 0; j < 32 * NUM_SLICES; j++) begin
+        g = j % 32;
+        if (code[g][round]) begin
+          expect_left(every[j], mark, REASON_SNOOPED, 32'h1 << g,
+                      $sformatf("snoop: round %0d, block %0d of a slice, snooped while open", round, g));
+        end else if (fill) begin
+          expect_left(every[j], mark, REASON_FILLED, ALL_BYTES,
+                      $sformatf("snoop: round %0d, block %0d of a slice, filled after the snoops", round, g));
+        end else begin
+          expect_left(every[j], mark, REASON_EVICTED, (32'h1 << g) | (32'h1 << ((g + 1) % 32)),
+                      $sformatf("snoop: round %0d, block %0d of a slice, evicted after the snoops", round, g));
+        end
+      end
+    end
+  endtask
+
   task automatic test_snoop();
     logic [29:0] base;
     logic [29:0] list [$];
@@ -2162,6 +2286,9 @@ module wcc_tb #(
     allowed_reasons = 4'b0100;
     eg_force_low = 1'b1;
     snoop_every(base + 30'h5000, REASON_SNOOPED);
+
+    // Every entry of every slice: snooped blocks keep their reason while other entries are evicted
+    snoop_then_queue(base + 30'h1_0000, 1'b0);
     allowed_reasons = 4'b1101;
 
     // Review finding 4: a snoop of a block with a write waiting for an entry waits, others do not
@@ -2194,6 +2321,25 @@ module wcc_tb #(
     snoop_result(tag, result, 5000);
     if (results.exists(tag) && !result.hit) begin
       fail("snoop: a block written before the snoop answered miss");
+    end
+
+    // A write and a snoop of one new block accepted at the same edge: the snoop waits for the write and hits. Each
+    // such snoop waits in the snoop queue, so ten of them pass every queue entry twice.
+    note("snoop: ten new blocks, each written at the edge that accepts its snoop");
+    wait_quiet(100);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 10; i++) begin
+      block = base + 30'h3400 + 30'(i);
+      clear_accepts();
+      put(i % 2, block, i, partial_strb());
+      snoop(block, 1'b0, tag);
+      snoop_result(tag, result);
+      if (accept_count[i % 2] != 1 || accept_first[i % 2] != result.cycle - result.latency - 1) begin
+        fail($sformatf("snoop: bench: write %0d was not accepted at the edge of its snoop", i));
+      end
+      if (results.exists(tag) && !result.hit) begin
+        fail($sformatf("snoop: block %h written at the edge of its snoop answered miss", block));
+      end
     end
     finish_run();
   endtask
@@ -2374,6 +2520,9 @@ module wcc_tb #(
       end
     end
     hits_in_every_slice(base + 30'h1000);
+
+    // Every entry of every slice: snooped blocks keep their reason while other entries fill
+    snoop_then_queue(base + 30'h2_0000, 1'b1);
     finish_run();
   endtask
 
@@ -2954,6 +3103,43 @@ module wcc_tb #(
                        spacing));
       end
     end
+
+    // Fill every entry of a slice with a complete block behind a held egress, then turn combining off and write one
+    // granule to 32 more blocks of the slice. Those writes wait for entries and take each one as soon as its filled
+    // block has left, and they must still leave as evicted. One slice at a time keeps a write waiting at its stage
+    // T whenever an entry is freed.
+    /* verilator unroll_disable */
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      note($sformatf("config: combining off into entries that filled blocks have just freed, slice %0d", s));
+      allowed_reasons = 4'b0011;
+      eg_force_low = 1'b1;
+      mark = copies.size();
+      blocks_of_slice(s, base + 30'h2000 + 30'(s * 'h200), 64, list);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 32; i++) begin
+        put_block(i % 2, list[i]);
+      end
+      wait_sent();
+      wait_cycles(40);
+      set_enable(1'b0);
+      /* verilator unroll_disable */
+      for (int i = 32; i < 64; i++) begin
+        put(0, list[i], i - 32, ALL_BYTES);
+      end
+      wait_cycles(100);
+      eg_force_low = 1'b0;
+      wait_sent();
+      wait_blocks(mark, 64, 64 * BLOCK_BEATS + 500);
+      set_enable(1'b1);
+      wait_sent();
+      wait_cycles(40);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 32; i++) begin
+        expect_left(list[i], mark, REASON_FILLED, ALL_BYTES, "config: a filled block ahead of the reuse");
+        expect_left(list[32 + i], mark, REASON_EVICTED, 32'h1 << i,
+                    "config: a block written with combining off into a freed entry");
+      end
+    end
     finish_run();
   endtask
 
@@ -3528,9 +3714,33 @@ module wcc_tb #(
   // ---------------------------------------------------------------------------------------------
   // MBIST
 
-  task automatic test_mbist();
-    longint cycles;
+  // Wait for done after a start
+  task automatic wait_march();
     int waited;
+    waited = 0;
+    while (mbist_done_edge < 0 && waited < MBIST_LIMIT + 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (mbist_done_edge < 0) begin
+      fail($sformatf("mbist: no done within %0d cycles", MBIST_LIMIT + 100));
+    end
+  endtask
+
+  // Shift the result register out. The output shows bit 0, so bit i is seen one cycle after the i-th shift edge.
+  task automatic shift_results();
+    mbist_bits.delete();
+    tst_mbist_shift <= 1'b1;
+    while (mbist_bits.size() < MBIST_BITS + 1) begin
+      @(posedge clk);
+    end
+    tst_mbist_shift <= 1'b0;
+  endtask
+
+  task automatic test_mbist();
+    localparam int START_HOLD = 64;
+    localparam int DONE_FALL_EDGES = 2;
+    longint cycles;
     int passes;
 
     // Review finding 12: the mode changes only under reset, here in its last cycle
@@ -3550,14 +3760,8 @@ module wcc_tb #(
 
     note("mbist: start");
     tst_mbist_start <= 1'b1;
-    waited = 0;
-    while (mbist_done_edge < 0 && waited < MBIST_LIMIT + 100) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (mbist_done_edge < 0) begin
-      fail($sformatf("mbist: no done within %0d cycles", MBIST_LIMIT + 100));
-    end else begin
+    wait_march();
+    if (mbist_done_edge >= 0) begin
       cycles = mbist_done_edge - mbist_start_edge;
       $display("FIGURE mbist_cycles %0d", cycles);
       note($sformatf("mbist: done after %0d cycles, pass %0d", cycles, tst_mbist_pass));
@@ -3568,18 +3772,24 @@ module wcc_tb #(
         fail("mbist: tst_mbist_pass is low");
       end
     end
+
+    // Keep the start high: only a rise starts the march
+    note("mbist: start held high after done");
+    /* verilator unroll_disable */
+    for (int i = 0; i < START_HOLD; i++) begin
+      @(posedge clk);
+      if (!tst_mbist_done || !tst_mbist_pass) begin
+        fail($sformatf("mbist: done %0d and pass %0d %0d cycles into a start held high after the march",
+                       tst_mbist_done, tst_mbist_pass, i));
+        break;
+      end
+    end
     tst_mbist_start <= 1'b0;
     wait_cycles(4);
 
-    // Shift out one result bit per SRAM, slice 0 bank 0 first. The output register shows bit 0, so bit i
-    // is seen one cycle after the i-th shift edge.
+    // Shift out one result bit per SRAM, slice 0 bank 0 first
     note("mbist: shift out the results");
-    mbist_bits.delete();
-    tst_mbist_shift <= 1'b1;
-    while (mbist_bits.size() < MBIST_BITS + 1) begin
-      @(posedge clk);
-    end
-    tst_mbist_shift <= 1'b0;
+    shift_results();
     passes = 0;
     /* verilator unroll_disable */
     for (int i = 0; i < MBIST_BITS; i++) begin
@@ -3592,6 +3802,40 @@ module wcc_tb #(
     note($sformatf("mbist: %0d of %0d SRAMs pass", passes, MBIST_BITS));
     if (!tst_mbist_pass) begin
       fail("mbist: tst_mbist_pass fell");
+    end
+
+    // Start again: done falls at the second edge and the march runs once more
+    note("mbist: second start");
+    mbist_done_edge = -1;
+    tst_mbist_start <= 1'b1;
+    wait_march();
+    if (mbist_done_edge >= 0) begin
+      note($sformatf("mbist: done fell %0d edges after the start was first sampled, rose again after %0d cycles",
+                     mbist_fall_edge - mbist_start_edge, mbist_done_edge - mbist_start_edge));
+      if (mbist_fall_edge - mbist_start_edge != DONE_FALL_EDGES) begin
+        fail($sformatf("mbist: done fell %0d edges after the second start was first sampled, expected %0d",
+                       mbist_fall_edge - mbist_start_edge, DONE_FALL_EDGES));
+      end
+      if (mbist_done_edge - mbist_start_edge != cycles) begin
+        fail($sformatf("mbist: second march done after %0d cycles, the first after %0d",
+                       mbist_done_edge - mbist_start_edge, cycles));
+      end
+      if (!tst_mbist_pass) begin
+        fail("mbist: tst_mbist_pass is low after the second march");
+      end
+    end
+    tst_mbist_start <= 1'b0;
+    wait_cycles(4);
+    shift_results();
+    passes = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < MBIST_BITS; i++) begin
+      if (mbist_bits[i + 1]) begin
+        passes++;
+      end
+    end
+    if (passes != MBIST_BITS) begin
+      fail($sformatf("mbist: %0d of %0d SRAMs pass the second march", passes, MBIST_BITS));
     end
 
     // Functional use after MBIST needs a reset
@@ -3781,7 +4025,7 @@ module wcc_tb #(
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    limit = name == "raster" ? 90000 : 60000;
+    limit = name == "raster" ? 90000 : name inside {"snoop", "snoop_order"} ? 160000 : 60000;
     void'($value$plusargs("watchdog=%d", limit));
     repeat (limit) @(posedge clk);
     fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
