@@ -35,3 +35,8 @@ runs/bench_05_mutants.rst.
 The project's slice checks on the same database are in runs/slice_17_routed.rst: scan shift, chains, MBIST on the
 netlist, router V1 cuts beside pin cuts, and the SRAM pin setup slack (worst 98.2 ps, MBIST mode inputs; 345.2 ps
 into and 614.6 ps out of the SRAMs in functional mode), all passing.
+
+The bench then gained the steps of 119d69d (runs/bench_05_mutants.rst). On the same database,
+``signoff run signoff/wcc_slice.toml --only lock,design,bench,coverage,gatesim -j 4`` passed all five (bench 15 of
+15 items, coverage 3 of 3, gatesim 24 of 24 in 819 s), and the slice's mutant check on that bench caught 28 of 30
+and 17 of 20.
