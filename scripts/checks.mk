@@ -163,7 +163,7 @@ checks-selftest: checks-slice-inputs
 	  fi; \
 	  grep -q -- "$$message" $(SELFTEST_DIR)/$$name.log \
 	    || { echo "checks-selftest: $$name failed without \"$$message\""; tail -n 3 $(SELFTEST_DIR)/$$name.log; return 1; }; \
-	  echo "checks-selftest: $$name fails as it should: $$(grep -m 1 ': FAIL' $(SELFTEST_DIR)/$$name.log)"; \
+	  echo "checks-selftest: $$name fails as it should: $$(grep -m 1 -E ': FAIL|^FAIL' $(SELFTEST_DIR)/$$name.log)"; \
 	}; \
 	failed=0; \
 	expect pin_via_check "FAIL, 1 router V1 cuts out of line" \
@@ -179,7 +179,7 @@ checks-selftest: checks-slice-inputs
 	expect chain_report "flops are on no chain" \
 	  env CHAIN_ODB=$(SELFTEST_DIR)/broken_chain.odb CHAIN_FILE=$(SLICE_INPUT)/scan_chains.txt \
 	  CHAIN_TABLE=$(SELFTEST_DIR)/scan_chains.txt $(CHECKS_OPENROAD) scripts/chain_report.tcl || failed=1; \
-	BREAK_ODB=$(SLICE_INPUT)/wcc_slice.odb BREAK_OUT=$(SELFTEST_DIR)/keepout.odb $(CHECKS_OPENROAD) \
+	BREAK_ODB=$(CHECKS_FLOW_SLICE)/3_place.odb BREAK_OUT=$(SELFTEST_DIR)/keepout.odb $(CHECKS_OPENROAD) \
 	  tests/scripts/break_keepout.tcl > $(SELFTEST_DIR)/break_keepout.log 2>&1 \
 	  || { echo "checks-selftest: break_keepout.tcl failed"; failed=1; }; \
 	expect check_floorplan "cells in the SRAM keep-outs" \

@@ -1,7 +1,8 @@
 # Slice database with one cell in an SRAM's grid halo
 
 # One standard cell is set 1.08 um above the north edge of an SRAM, inside the 2.0 um band whose rows have no via
-# to the straps, so check_floorplan must report it. Run with BREAK_ODB (the good database) and BREAK_OUT.
+# to the straps, so check_floorplan must report it. Run with BREAK_ODB (a good placed database, since
+# check_floorplan reads placements) and BREAK_OUT.
 read_db $::env(BREAK_ODB)
 set block [ord::get_db_block]
 
