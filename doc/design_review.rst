@@ -89,7 +89,7 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
      - moderate
      - The slice gets 330 ps, and 90 ps are kept for skew and derate between the levels.
      - flat timing across both levels (``make checks-flat-timing`` on slice run 16c and top run 22, commit
-       70a40e9): passes in every mode at both corners, worst setup +0.7 ps at SS and worst hold +1.7 ps at FF;
+       70a40e9, RTL of c2ef170; not yet run on the RTL of 69dec96): passes in every mode at both corners, worst setup +0.7 ps at SS and worst hold +1.7 ps at FF;
        across the boundary top to slice setup +15.6 ps at SS and hold +9.1 ps at FF, slice to top +123.5 ps and
        +55.2 ps, so the reserve holds and the finding is met. On slice run 14 and top run 17 the boundary met too
        but the check failed inside the levels (setup -69.2 ps at SS in the slice, hold -7.6 ps at FF in the top)
@@ -106,8 +106,8 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
      - moderate
      - 280 ps a side is the latest arrival at SS with the late derate, so no sink passes 560 ps. The mean target
        is about 250 ps a side.
-     - clock tree of both levels (``make checks-clock-tree`` on slice run 16c and top run 22, commit 70a40e9):
-       run, and not met. The slice pins arrive at 186.4 to 220.5 ps, inside their 280 ps, and the latest sink at
+     - clock tree of both levels (``make checks-clock-tree`` on slice run 16c and top run 22, commit 70a40e9,
+       RTL of c2ef170; not yet run on the RTL of 69dec96): run, and not met. The slice pins arrive at 186.4 to 220.5 ps, inside their 280 ps, and the latest sink at
        599.0 ps at SS (a collector hop register, after the final ECO stage made eight of the top's clock cells
        faster; top run 19: 613.5 ps), but the slice's own tree puts its flops 312 to 375 ps after its pin, and the
        spread over both levels is 146.7 ps at SS and 120.6 ps at FF against 100 ps. Where the slice's tree spends
