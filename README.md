@@ -47,7 +47,9 @@ stage by stage.
 
 Known weaknesses: at eight slices the bench's `evict` run (255 cycles against 224 for a round of rewrites) and
 `backpressure` run (no write accepted within 40,000 cycles) fail, on this RTL and on that of 57f3f1f, so `make
-bench-8` runs only `snoop_order`; the cause has not been looked for. Both mutant draws changed with the RTL; new bench
+bench-8` runs only `snoop_order`. The backpressure run stalls in its step that fills the in-flight slots,
+which orders its stalled writes to fill the buffers of six slices exactly; whether that or the design is the cause
+has not been settled. Both mutant draws changed with the RTL; new bench
 steps catch three more; slice mutants 0, 20, 98, 108 and 110 and top mutant 15 survive, and
 runs/bench_05_mutants.rst gives the argument for each (top 9, 22 and 24 survive from bench 04).
 
