@@ -98,10 +98,10 @@ Run    Netlist                      Stage            WNS (ps)  TNS (ps)    Hold 
 22     final ECO, every net again   6 extracted      +10.38    0.0         +0.32  0                      0    n/a          top_22_final_eco.rst
 23     final ECO, dry run           no routing       n/a       n/a         n/a    n/a                    n/a  n/a          top_22_final_eco.rst
 24     repeater, neighbours again   stopped by hand  n/a       n/a         n/a    n/a                    2k+  n/a          top_22_final_eco.rst
-25     RTL of 69dec96, 7,611 flops  5 routed         -95.8     n/a         -53.6  0                      0    n/a          top_25_routed.rst
+25     RTL of 69dec96, 7,611 flops  5 fix-up and VT  +1.1      n/a         -15.5  0                      0    n/a          top_25_routed.rst
 =====  ===========================  ===============  ========  ==========  =====  =====================  ===  ===========  ==========================
 
-Top run 25 is read after detailed routing, extracted with slice run 17's final views, before its fix-up. Top runs 21 to 23 start from top run 19's final database and run 24 from run 22's first pass; run 22 is read in
+Top run 25 is read after its fix-up and threshold-voltage stage on slice run 17's final views (routed, before the fix-up: -95.8 ps and -53.6 ps); its final ECO stage and final report have not run. Top runs 21 to 23 start from top run 19's final database and run 24 from run 22's first pass; run 22 is read in
 the flow's final report after the final ECO stage's two passes and the threshold-voltage stage; run 21's count is
 the router's markers when the stage stopped, run 24's when it was stopped by hand, and run 23 was a dry run of the
 stage (``ECO_FINAL_DRY_RUN=1``), which wrote nothing. Top run 18 is read in the flow's final report after its fix-up and threshold-voltage stage; its routed database

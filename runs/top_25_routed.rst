@@ -7,8 +7,8 @@ placement, the clock tree and detailed routing (``make top-synth``, ``top-floorp
 slice run 17 was still being routed, the top's synthesis and floorplan read the views of slice run 17's placement
 and every stage from placement to detailed routing read the views of its tree step (``SLICE_VIEWS``, written with
 ``make slice-abstract SLICE_VIEW_ODB=...``). The LEF is the same in all three sets of views, since the pins come from
-the position file. The fix-up then read slice run 17's final views. The run did not reach its final database: its fix-up
-was stopped during detailed routing.
+the position file. The fix-up then read slice run 17's final views. The run reached the threshold-voltage stage; its final
+ECO stage, final report and sign-off have not run.
 
 Stages
 ------
@@ -25,6 +25,10 @@ Clock tree and its repair       slice clk pins 224.8 / 227.4 / 230.4 ps, top reg
 Global routing and its repair   no overflow, M6 11.9%, M7 1.1%; setup +0.09 ps after repair
 Detailed routing                0 violations, 983,169 um, 1 h 32 min with four threads
 Routed, extracted, final views  setup -95.8 ps at SS on 12 endpoints, hold -44.4 ps at SS and -53.6 ps at FF
+Fix-up                          setup -34.8 ps at SS, hold +17.0 ps at SS and -15.5 ps at FF; 25 clock drivers
+                                larger, 3 clock nets split, 98 balance buffers, 1,259 hold chain buffers, 27,606
+                                nets routed again, 0 violations
+Threshold-voltage stage         setup +1.1 ps at SS (30 cells SLVT), hold -15.5 ps at FF
 ==============================  ==================================================================================
 
 The worst setup paths run from ``hop_done[28]`` into the in-flight queue (``u_inflight/tail[0..2]``, ``count``,
@@ -40,14 +44,14 @@ clock nets, and then started hold repair on 8,043 endpoints. Within 20 iteration
 -250.7 ps. Its capture clock arrives 93 ps after the launch at FF: the leaf balance buffer ``clk_balance_176``
 drives 12 sinks of the stage entry with 86 ps of slew at the pin. Repair then ended at its pass limit, and the chain
 step put 1,259 buffers in front of the pins still under the 25 ps margin. With 27,606 nets touched, the fix-up's
-detailed routing (eight threads) began at 33,327 violations in its second iteration, and it was stopped while still
-routing, so the fix-up wrote no database.
+detailed routing (eight threads) went from 33,327 violations in its second iteration to 0 in 1 h 11 min.
 
 Left open
 ---------
 
-* The fix-up, the threshold-voltage stage, the final ECO stage and the final report, and then sign-off and
-  ``make checks`` (flat timing, SRAM pin slack across both levels, clock tree) on the new layout.
+* Hold at FF (-15.5 ps after the fix-up's routing), the final ECO stage and the final report, and then sign-off
+  and ``make checks`` (flat timing, SRAM pin slack across both levels, clock tree) on the new layout. The
+  threshold-voltage stage's output is ``5_route.odb`` of the run's folder.
 * The latest register after the fix-up's clock balance is at 608.9 ps, over the 600 ps limit, before the final ECO
   stage's insertion-delay step.
 * Placing and building the tree on the tree step's views rather than the final ones cost nothing at the slice

@@ -31,9 +31,10 @@ The top is not signed off on the new RTL. Top run 25 (RTL of 69dec96, 4 and 8 th
 and routed on the views of slice run 17's tree step, and then read with slice run 17's final views: detailed
 routing left 0 violations, and the extracted top reads setup -95.8 ps at SS (from `hop_done[28]` into the in-flight
 queue's tail, and 12 endpoints in all) and hold -53.6 ps at FF. Its fix-up (routed clock balance, 25 clock drivers
-larger, 3 clock nets split, 1,259 hold chain buffers, 27,606 nets routed again) was stopped during its detailed
-routing (runs/top_25_routed.rst), so the top has no final database, sign-off run or flat timing on the
-new RTL yet. Top run 22 (RTL of c2ef170, sign-off run
+larger, 3 clock nets split, 1,259 hold chain buffers, 27,606 nets routed again to 0 violations) and the
+threshold-voltage stage (30 cells SLVT) brought it to setup +1.1 ps at SS and hold -15.5 ps at FF in the flow
+(runs/top_25_routed.rst). Its final ECO stage and final report have not run, so the top has no final database,
+sign-off run or flat timing on the new RTL yet. Top run 22 (RTL of c2ef170, sign-off run
 11: `SIGNOFF OPEN`, 28 checks passing, electrical open at two pins) is the last finished top; it holds the
 collector without snoop priority, so its figures below describe the previous RTL, and [signoff/pending](signoff/pending)
 still names its two electrical pins.
@@ -79,14 +80,14 @@ rows each run read.
 | Four-state reset | no control output unknown after reset | 10 of 10 known over 699 cycles on the RTL; on the routed netlists only on slice run 16c and top run 22 (previous RTL) | `make checks-reset-rtl` in CI (66ae595); `checks-reset-netlist` on slice run 16c and top run 22 (70a40e9) | met on RTL; netlists to be run again |
 | Port budgets | top as locked; slice 640 ps outside | SDC by mode at both levels; sign-off's sdc, constrained and exceptions checks pass at both levels | sign-off run 12 (slice run 17), sign-off run 11 (top run 22) | met (constraints) |
 | Insertion delay and skew | at most 600 ps, 100 ps across both levels, 280 ps a side | previous RTL, slice run 16c in top run 22, at SS: slice clk pins 186.4 to 220.5 ps; latest sink 599.0 ps; spread over flops and SRAMs 146.7 ps at SS and 120.6 ps at FF. Top run 25's tree step on estimated wires: latest 570.5 ps, spread 91.1 ps; after routing, the fix-up's clock balance put top registers at 485.6 to 608.9 ps. The slice's own tree 302.8 to 363.8 ps from its pin (slice run 17) | `make checks-clock-tree` on slice run 16c and top run 22 (70a40e9); top run 25's logs; runs/slice_17_routed.rst, runs/slice_16_tree_stages.rst | open (spread and the 280 ps a side); not measured on the new layout |
-| Setup and hold, every mode, SS and FF, extracted | no negative slack | slice run 17: met at every corner and mode (setup +4.45 ps at SS, hold +7.3 ps at FF); top run 25, routed and extracted in the flow: setup -95.8 ps at SS on 12 endpoints, hold -53.6 ps at FF, before its fix-up; top run 22 (previous RTL): met (setup +10.4 ps at SS, hold +1.7 ps at FF) | sign-off run 12 (slice run 17); top run 25's fix-up log; sign-off run 11 (top run 22, 70a40e9) | met at the slice; open at the top |
+| Setup and hold, every mode, SS and FF, extracted | no negative slack | slice run 17: met at every corner and mode (setup +4.45 ps at SS, hold +7.3 ps at FF); top run 25 in the flow: routed -95.8 ps at SS and -53.6 ps at FF, after its fix-up and threshold-voltage stage setup +1.1 ps at SS and hold -15.5 ps at FF; top run 22 (previous RTL): met (setup +10.4 ps at SS, hold +1.7 ps at FF) | sign-off run 12 (slice run 17); top run 25's fix-up and threshold-voltage logs; sign-off run 11 (top run 22, 70a40e9) | met at the slice; open at the top |
 | SRAM pin setup slack | 40 ps on paths to and from SRAM pins, every mode, at SS | slice run 17: 98.2 ps at worst (MBIST mode, into `wd_in` of bank 7); functional mode 345.2 ps into and 614.6 ps out of the SRAMs; the flat figure across both levels waits for the top's final layout | `make checks-sram-slack-slice` on slice run 17 (c0e108c) | met at the slice; flat open |
 | Flat timing across both levels | meets | previous RTL (slice run 16c, top run 22): passes in every mode at both corners, worst setup +0.7 ps at SS, worst hold +1.7 ps at FF | `make checks-flat-timing` on slice run 16c and top run 22 (70a40e9) | met on the previous RTL; to be run again |
 | Slew, capacitance and clock slew | within the cells' limits (320 ps, per-cell capacitance); clock slew at most 60 ps at TT | slice run 17: no pin over (worst slew 297.9 ps at SS), clock slew 47.6 ps; top run 22 (previous RTL): clock slew 52.8 ps, but 2 pins over: slew 457.2 ps at SS at `bist_done_q[4]/D` and 23.4 fF against 23.04 fF at `g_spine[1].u_hop/u_stage/_1586_/Y` | sign-off run 12 (slice run 17), sign-off run 11 (top run 22 at 70a40e9); signoff/pending | met at the slice; open at the top |
 | Static IR drop | 1.0% slice, 2.0% top | slice run 17 0.39% (2.7 mV) on VDD, 0.36% on VSS, with no hand move; top run 22 1.45% (10.1 mV, fed at 144 M8 points a rail, 50 um apart; previous RTL) | sign-off run 12 (slice run 17), sign-off run 11 (top run 22 at 70a40e9) | met |
 | Routing, DRC, LVS, antennas, macro views | clean; the layout holds the macro views it was made with | slice run 17: 0 router violations, signoff routing, LVS (metal traced to pins, the kit has no LVS deck) and DRC (on the windows that the command draws) pass, no router V1 cut within 30 nm of a pin's own V1 cut (40,344 pin cuts), its LEF equals the one the top was placed with; top run 25's detailed routing 0 violations (983,169 um); top run 22 (previous RTL) passed all of these at sign-off run 11; the kit has no antenna rules | sign-off run 12 (slice run 17), sign-off run 11 (top run 22 at 70a40e9); `make checks-pin-vias-slice` | met at the slice; top to be run again |
 | Gate-level bench and netlist against RTL | bench passes on the netlists; final netlist matches the RTL | slice run 17: gatesim, equiv and rtl pass (rtl 6 of 6: 315 outputs and 8,890 registers proved equal to the RTL); top run 22 passed on the previous RTL | sign-off run 12 (slice run 17), sign-off run 11 (top run 22 at 70a40e9) | met at the slice; top to be run again |
-| Repair after routing | routed timing repaired by scripted stages | the router's database gets a fix-up (clock drivers sized, or split when already the largest, slew, capacitance and hold, constraints read again on the extracted wires), the threshold-voltage stage (`flow/lib/eco_vt.tcl`), the clock-skew stage (`flow/lib/eco_skew.tcl`, slice) and the final ECO stage (`flow/lib/eco_final.tcl`, top). Slice run 17: routed -98.0 ps, fix-up -102.2, threshold voltage +2.5, skew +4.45 ps at SS. Top run 25's fix-up did not finish: its hold repair stayed at -30.1 ps (TNS -250.7 ps) for thousands of iterations on scan inputs in collector hop 2, whose capture clock arrives about 93 ps after the launch at FF behind one leaf balance buffer, before its chain step took the rest (1,259 buffers), and it was stopped while routing 27,606 nets | slice run 17 (1b3a10f, c0e108c); top run 25; runs/slice_17_routed.rst | met at the slice; open at the top |
+| Repair after routing | routed timing repaired by scripted stages | the router's database gets a fix-up (clock drivers sized, or split when already the largest, slew, capacitance and hold, constraints read again on the extracted wires), the threshold-voltage stage (`flow/lib/eco_vt.tcl`), the clock-skew stage (`flow/lib/eco_skew.tcl`, slice) and the final ECO stage (`flow/lib/eco_final.tcl`, top). Slice run 17: routed -98.0 ps, fix-up -102.2, threshold voltage +2.5, skew +4.45 ps at SS. Top run 25: routed -95.8 ps, fix-up -34.8 ps, threshold voltage +1.1 ps at SS, hold -15.5 ps at FF left for the final ECO stage, which has not run; the fix-up's hold repair stayed at -30.1 ps (TNS -250.7 ps) for thousands of iterations on scan inputs in collector hop 2, whose capture clock arrives about 93 ps after the launch at FF behind one leaf balance buffer, before its chain step took the rest (1,259 buffers) | slice run 17 (1b3a10f, c0e108c); top run 25; runs/slice_17_routed.rst | met at the slice; open at the top |
 | CI time | the README's test command from a clean clone in about 20 minutes | 22 minutes (1,303 s) at 119d69d beside an eight-thread top routing run, every step passed (clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only); 14 minutes (869 s) at b0a8865 with nothing else running, before the eight-slice bench and the longer snoop runs | `bash .ci/run` at 119d69d and b0a8865 | met |
 | Sign-off | `SIGNOFF PASS` at both levels | slice run 17 `SIGNOFF PASS` (27 checks) on the RTL of 69dec96; the top has no sign-off run on that RTL; top run 22 read `SIGNOFF OPEN` (28 pass, electrical open at two pins) on the previous RTL | sign-off run 12 (slice run 17; runs/signoff_12.rst); sign-off run 11 (top run 22 at 70a40e9; runs/signoff_11.rst) | met at the slice; open at the top |
 
