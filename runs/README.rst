@@ -206,6 +206,14 @@ CI, ``bash .ci/run`` (ae25e1b)             every step passed, 15 minutes (923 s)
                                            environment
 CI, ``bash .ci/run`` (b0a8865)             every step passed, 14 minutes (869 s), clean    this table
                                            clone, empty HOME, bare environment
+Mutants, RTL of 69dec96                    slice 27 of 30 and 16 of 20, top 24 of 30 and   bench_05_mutants.rst
+                                           19 of 20; with new bench steps (119d69d) 28 of
+                                           30 and 17 of 20, 26 of 30 and 20 of 20
+CI, ``bash .ci/run`` (66ae595)             FAIL at the top's mutants (24 of 30), before    this table
+                                           the bench steps of 119d69d
+CI, ``bash .ci/run`` (119d69d)             every step passed, 22 minutes (1,303 s) beside  this table
+                                           an eight-thread top routing run, clean clone,
+                                           empty HOME, bare environment
 =========================================  ==============================================  ===========================
 
 Sign-off
@@ -273,4 +281,10 @@ slice checks, slice run 16c                            scan, chains, MBIST and t
 ``make checks``, slice run 16c and top run 22          every check passes but the clock tree (spread       signoff_11.rst
                                                        146.7 ps at SS; latest sink 599.0 ps); flat timing
                                                        passes
+``signoff`` whole, slice run 17 (RTL of 69dec96)       slice PASS (27 pass); bench, coverage and gatesim   signoff_12.rst
+                                                       pass again on the bench of 119d69d
+slice checks, slice run 17                             scan, chains, MBIST, pin vias and SRAM pin slack    slice_17_routed.rst
+                                                       (98.2 ps at worst) pass
+``make checks-selftest`` on slice run 17 (3811fe3)     every check fails on its bad input, the keep-out    this table
+                                                       and SRAM slack checks among them
 =====================================================  ==================================================  ==================

@@ -10,6 +10,12 @@ and every stage from placement to detailed routing read the views of its tree st
 the position file. The fix-up then read slice run 17's final views. The run reached the threshold-voltage stage; its final
 ECO stage, final report and sign-off have not run.
 
+.. image:: top_25_routed.png
+   :width: 400
+
+The picture shows the top after its threshold-voltage stage: the six slices in red along the south, buffers in
+orange in the logic strip.
+
 Stages
 ------
 
