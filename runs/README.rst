@@ -214,6 +214,8 @@ CI, ``bash .ci/run`` (66ae595)             FAIL at the top's mutants (24 of 30),
 CI, ``bash .ci/run`` (119d69d)             every step passed, 22 minutes (1,303 s) beside  this table
                                            an eight-thread top routing run, clean clone,
                                            empty HOME, bare environment
+CI, ``bash .ci/run`` (7ca5753)             every step passed, 18 minutes (1,077 s), clean  this table
+                                           clone, empty HOME, bare environment
 =========================================  ==============================================  ===========================
 
 Sign-off

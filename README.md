@@ -88,7 +88,7 @@ rows each run read.
 | Routing, DRC, LVS, antennas, macro views | clean; the layout holds the macro views it was made with | slice run 17: 0 router violations, signoff routing, LVS (metal traced to pins, the kit has no LVS deck) and DRC (on the windows that the command draws) pass, no router V1 cut within 30 nm of a pin's own V1 cut (40,344 pin cuts), its LEF equals the one the top was placed with; top run 25's detailed routing 0 violations (983,169 um); top run 22 (previous RTL) passed all of these at sign-off run 11; the kit has no antenna rules | sign-off run 12 (slice run 17, files of 0aeb8ea), sign-off run 11 (top run 22 at 70a40e9); `make checks-pin-vias-slice` | met at the slice; top to be run again |
 | Gate-level bench and netlist against RTL | bench passes on the netlists; final netlist matches the RTL | slice run 17: gatesim, equiv and rtl pass (rtl 6 of 6: 315 outputs and 8,890 registers proved equal to the RTL); top run 22 passed on the previous RTL | sign-off run 12 (slice run 17, files of 0aeb8ea), sign-off run 11 (top run 22 at 70a40e9) | met at the slice; top to be run again |
 | Repair after routing | routed timing repaired by scripted stages | the router's database gets a fix-up (clock drivers sized, or split when already the largest, slew, capacitance and hold, constraints read again on the extracted wires), the threshold-voltage stage (`flow/lib/eco_vt.tcl`), the clock-skew stage (`flow/lib/eco_skew.tcl`, slice) and the final ECO stage (`flow/lib/eco_final.tcl`, top). Slice run 17: routed -98.0 ps, fix-up -102.2, threshold voltage +2.5, skew +4.45 ps at SS. Top run 25: routed -95.8 ps, fix-up -34.8 ps, threshold voltage +1.1 ps at SS, hold -15.5 ps at FF left for the final ECO stage, which has not run; the fix-up's hold repair stayed at -30.1 ps (TNS -250.7 ps) for thousands of iterations on scan inputs in collector hop 2, whose capture clock arrives about 93 ps after the launch at FF behind one leaf balance buffer, before its chain step took the rest (1,259 buffers) | slice run 17 (1b3a10f, c0e108c); top run 25 (flow of 0aeb8ea); runs/slice_17_routed.rst, runs/top_25_routed.rst | met at the slice; open at the top |
-| CI time | the README's test command from a clean clone in about 20 minutes | 22 minutes (1,303 s) at 119d69d beside an eight-thread top routing run, every step passed (clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only); 14 minutes (869 s) at b0a8865 with nothing else running, before the eight-slice bench and the longer snoop runs | `bash .ci/run` at 119d69d and b0a8865 | met |
+| CI time | the README's test command from a clean clone in about 20 minutes | 18 minutes (1,077 s) at 7ca5753 with nothing else running, and 22 minutes (1,303 s) at 119d69d beside an eight-thread top routing run; every step passed (clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only); 14 minutes (869 s) at b0a8865 with nothing else running, before the eight-slice bench and the longer snoop runs | `bash .ci/run` at 7ca5753, 119d69d and b0a8865 | met |
 | Sign-off | `SIGNOFF PASS` at both levels | slice run 17 `SIGNOFF PASS` (27 checks) on the RTL of 69dec96; the top has no sign-off run on that RTL; top run 22 read `SIGNOFF OPEN` (28 pass, electrical open at two pins) on the previous RTL | sign-off run 12 (slice run 17 with the files of 0aeb8ea; runs/signoff_12.rst); sign-off run 11 (top run 22 at 70a40e9; runs/signoff_11.rst) | met at the slice; open at the top |
 
 The protocol models pass: the message model explores 10.1 million states and the pipeline model, which follows the
@@ -104,7 +104,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, ru
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` runs; 22 minutes (1,303 s) from a clean clone with an empty HOME at 119d69d beside a top routing run, the checks on RTL beside the slice's placement): locked limits, reference model tests, the four-state reset simulation, the eight-slice snoop order run, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
+| `make ci` | the test command (what `.ci/run` runs; 18 minutes (1,077 s) from a clean clone with an empty HOME at 7ca5753, the checks on RTL beside the slice's placement): locked limits, reference model tests, the four-state reset simulation, the eight-slice snoop order run, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
 | `make bench`, `make bench-8` | builds the testbench with Verilator and runs its twelve runs; `bench-8` builds it for eight slices and runs the snoop order run there |
 | `make model-test` | the Python reference model's tests |
 | `make model` | the two Murphi protocol models (outside CI) |
