@@ -2610,8 +2610,9 @@ module wcc_tb #(
 
   task automatic test_evict();
     localparam int ALL_ENTRIES_LIMIT = 5;
-    localparam int REFRESH_LIMIT = 5;
-    localparam int REFRESH_CYCLES = 224;
+    // A round is 32 * NUM_SLICES writes on a bus that carries one a cycle, so the limit rises with the slice count
+    localparam int REFRESH_LIMIT = (NUM_SLICES + 1) / 2 + 2;
+    localparam int REFRESH_CYCLES = (REFRESH_LIMIT - 1) * IDLE_TICK_CYCLES - IDLE_TICK_CYCLES / 2;
     localparam int REFRESH_ROUNDS = 10;
     logic [29:0] base;
     logic [29:0] list [$];
@@ -2824,8 +2825,8 @@ module wcc_tb #(
       end
     end
 
-    // Rewrite every entry each 224 cycles, inside the 257 cycles that a limit of 5 ticks allows. Because 224 is
-    // half a tick off a multiple of 64, every second gap holds four ticks, and an entry aged one tick early leaves.
+    // Rewrite every entry half a tick before the earliest idle eviction, 64 * (REFRESH_LIMIT - 1) + 1 cycles after
+    // its last write. Every second gap then holds REFRESH_LIMIT - 1 ticks, and an entry aged one tick early leaves.
     note($sformatf("evict: all 32 entries of every slice rewritten every %0d cycles with a limit of %0d ticks",
                    REFRESH_CYCLES, REFRESH_LIMIT));
     set_idle_limit(REFRESH_LIMIT);
