@@ -7,8 +7,8 @@
 #   2. hold: each register that launches a path short of ECO_FINAL_HOLD ps of hold at any corner is swapped for its
 #      twin of the next slower threshold voltage (SL to L to R), which shares its layout, so no wire changes; a swap
 #      is kept only if every path through the register keeps ECO_FINAL_SETUP_FLOOR ps of setup at the slow corner.
-#      An endpoint still short after the swaps gets a BUFx2 (RVT) in front of its pin, where a register drives it
-#      by wire alone (a scan input);
+#      An endpoint still short after the swaps gets BUFx2 (RVT) cells in front of its pin, one for each 10 ps
+#      short, where its own setup slack can take them;
 #   3. clock slew: a clock net whose register clock pin reads over ECO_FINAL_CLOCK_SLEW ps at the slow corner is
 #      split, a copy of its driver taking the sinks beyond the median of the net's longer side (wcc::split_clock_net);
 #   4. slew and capacitance: the driver of each net over its limit at any corner gets ECO_FINAL_BUFFER right beside
@@ -271,27 +271,37 @@ proc iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Scan inputs still short of hold: a hold buffer in front of the pin, where a register drives it by wire alone
+# Endpoints still short of hold: hold buffers in front of the pin, enough at about 10 ps each at the fast corner to
+# reach the target, where the pin's own setup slack at the slow corner keeps ECO_FINAL_SETUP_FLOOR ps with about 40 ps
+# a buffer taken off. Top run 25's fix-up left -15.5 ps at FF on a scan input behind two hold buffers, whose capture
+# clock arrives 70 ps after its launch behind a clock balance pad (setup slack 826 ps), so a launching register's
+# slower twin could not cover it.
 set hold_buffers 0
+set buffered [dict create]
 foreach row [short_holds] {
   lassign $row slack start end
+  # The rows come worst first, one for each corner: an endpoint takes its buffers once, for its worst slack
+  if {[dict exists $buffered $end]} { continue }
+  dict set buffered $end 1
   set sink [sta::sta_to_db_pin [get_pins $end]]
   if {$sink eq "NULL" || $sink eq ""} { continue }
-  set net [$sink getNet]
-  set end_net [get_nets -of_objects [get_pins $end]]
-  set driver [lindex [get_pins -quiet -of_objects $end_net -filter "direction == output"] 0]
-  if {$driver eq "" || [get_full_name $driver] ne $start} {
-    puts "eco_final: $end ($slack ps) is not driven by its launching register alone, left"
+  set count [expr {max(1, int(ceil(($hold_target - $slack) / 10.0)))}]
+  set setup [get_property [get_pins $end] slack_max]
+  if {$setup < $setup_floor + 40.0 * $count} {
+    puts [format "eco_final: %s (%.2f ps) left, setup %.1f ps at the pin cannot take %d hold buffers" $end $slack \
+      $setup $count]
     continue
   }
   if {!$new_cells_allowed} {
     puts "eco_final: $end ($slack ps) left, no new cells"
     continue
   }
-  set inst [insert_buffer $net [list $sink] $hold_master eco_final_hold]
-  $inst setLocation {*}[iterm_centre $sink]
-  incr hold_buffers
-  puts [format "eco_final: %s (%.2f ps) gets hold buffer %s" $end $slack [$inst getName]]
+  for {set i 0} {$i < $count} {incr i} {
+    set inst [insert_buffer [$sink getNet] [list $sink] $hold_master eco_final_hold]
+    $inst setLocation {*}[iterm_centre $sink]
+    incr hold_buffers
+    puts [format "eco_final: %s (%.2f ps, setup %.1f ps) gets hold buffer %s" $end $slack $setup [$inst getName]]
+  }
 }
 puts "eco_final: $hold_buffers hold buffers"
 
