@@ -51,9 +51,11 @@ TOP_ROUTE = $(if $(TOP_DO),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sd
 TOP_FINISH = $(if $(TOP_DO),do-finish do-gds,finish)
 
 # The router's database is kept as 5_route_routed.odb, and the fix-up, the threshold-voltage stage and the final ECO
-# stage (two passes, see top-eco-final) repair it. The repair round (top-eco), which repairs setup on estimated wires
-# and then routes every net again, is left out: it took routed setup at SS from -48.7 to -67.3 ps in top run 17 and
-# from -51.0 to -102.4 ps in top run 18, whose round had estimated -7.8 ps.
+# stage (two passes, see top-eco-final) repair it. The threshold-voltage stage then runs again on the wires that the
+# final stage's first pass laid anew (top run 25: -2.0 ps at SS before it, +12.9 ps after it). The repair round
+# (top-eco), which repairs setup on estimated wires and then routes every net again, is left out: it took routed
+# setup at SS from -48.7 to -67.3 ps in top run 17 and from -51.0 to -102.4 ps in top run 18, whose round had
+# estimated -7.8 ps.
 top-route:
 	$(TOP_ORFS) $(TOP_ROUTE)
 	cd $(TOP_RESULTS) && cp 5_route.odb 5_route_routed.odb && cp 5_route.sdc 5_route_routed.sdc
@@ -61,6 +63,7 @@ top-route:
 	$(MAKE) --no-print-directory top-eco-vt
 	$(MAKE) --no-print-directory top-eco-final
 	$(MAKE) --no-print-directory top-eco-final TOP_FINAL_ROUTE=touched
+	$(MAKE) --no-print-directory top-eco-vt
 	$(TOP_ORFS) $(TOP_FINISH)
 
 # Timing ECO on the routed, filled database (flow/eco.mk), the last step before the final report

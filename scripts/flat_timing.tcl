@@ -441,6 +441,14 @@ if {[setting FLAT_CORNER] ne ""} {
   dict set result unconstrained $unconstrained
   puts "$check_name: $corner $mode, setup WNS [dict get $result setup_wns] ps, hold WNS [dict get $result hold_wns] ps"
 
+  # Write the worst paths of each check, wherever they lie
+  set worst_report $out_dir/worst_${corner}_$mode.rpt
+  close [open $worst_report w]
+  foreach delay {max min} {
+    report_checks -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
+      -fields {capacitance slew fanout} -digits 1 >> $worst_report
+  }
+
   # Start and end points on each side of the slice boundary
   set slice_inputs {}
   set slice_outputs {}

@@ -3738,6 +3738,13 @@ module wcc_tb #(
     tst_mbist_shift <= 1'b0;
   endtask
 
+  // Change the start pin at a falling edge, half a cycle away from the edge that samples it. Driven at the rising
+  // edge from this process, a netlist in Verilator saw the new level one edge later than the monitor did.
+  task automatic set_mbist_start(logic level);
+    @(negedge clk);
+    tst_mbist_start <= level;
+  endtask
+
   task automatic test_mbist();
     localparam int START_HOLD = 64;
     localparam int DONE_FALL_EDGES = 2;
@@ -3760,7 +3767,7 @@ module wcc_tb #(
     end
 
     note("mbist: start");
-    tst_mbist_start <= 1'b1;
+    set_mbist_start(1'b1);
     wait_march();
     if (mbist_done_edge >= 0) begin
       cycles = mbist_done_edge - mbist_start_edge;
@@ -3785,7 +3792,7 @@ module wcc_tb #(
         break;
       end
     end
-    tst_mbist_start <= 1'b0;
+    set_mbist_start(1'b0);
     wait_cycles(4);
 
     // Shift out one result bit per SRAM, slice 0 bank 0 first
@@ -3807,8 +3814,10 @@ module wcc_tb #(
 
     // Start again: done falls at the second edge and the march runs once more
     note("mbist: second start");
+    mbist_start_edge = -1;
+    mbist_fall_edge = -1;
     mbist_done_edge = -1;
-    tst_mbist_start <= 1'b1;
+    set_mbist_start(1'b1);
     wait_march();
     if (mbist_done_edge >= 0) begin
       note($sformatf("mbist: done fell %0d edges after the start was first sampled, rose again after %0d cycles",
@@ -3825,7 +3834,7 @@ module wcc_tb #(
         fail("mbist: tst_mbist_pass is low after the second march");
       end
     end
-    tst_mbist_start <= 1'b0;
+    set_mbist_start(1'b0);
     wait_cycles(4);
     shift_results();
     passes = 0;
