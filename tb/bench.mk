@@ -14,7 +14,7 @@ BENCH_RUNS := test=workload test=raster test=partial test=snoop test=snoop_order
   test=backpressure test=reset test=mbist test=random,seed=1 test=random,seed=2
 
 # Runs of the eight-slice bench
-BENCH_RUNS_8 := test=snoop_order
+BENCH_RUNS_8 := test=snoop_order test=evict
 BENCH_PARAMS :=
 
 BENCH_FLAGS := --binary --timing -j 4 --timescale 1ns/1ps --top-module $(BENCH_TOP) \
