@@ -88,11 +88,16 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
        116 ps.
      - moderate
      - The slice gets 330 ps, and 90 ps are kept for skew and derate between the levels.
-     - flat timing across both levels (``make checks-flat-timing`` on slice run 16c and top run 22, commit
-       70a40e9, RTL of c2ef170; not yet run on the RTL of 69dec96): passes in every mode at both corners, worst setup +0.7 ps at SS and worst hold +1.7 ps at FF;
-       across the boundary top to slice setup +15.6 ps at SS and hold +9.1 ps at FF, slice to top +123.5 ps and
-       +55.2 ps, so the reserve holds and the finding is met. On slice run 14 and top run 17 the boundary met too
-       but the check failed inside the levels (setup -69.2 ps at SS in the slice, hold -7.6 ps at FF in the top)
+     - flat timing across both levels (``make checks-flat-timing`` on slice run 17 and top run 25, commit 638b3ae,
+       RTL of 69dec96): every path between registers meets (setup +4.5 ps at SS, hold +3.1 ps at FF), and
+       across the boundary every path but the scan inputs keeps +12.5 ps of setup at SS and +10.2 ps of hold at
+       FF, so the reserve holds. The check fails at test ports
+       only: setup -4.8 ps at SS from ``tst_scan_in[5]`` to a scan input in slice 0, hold -2.9 ps at FF from a
+       collector register to ``tst_scan_out[106]``. The port budgets count from the mean clock arrival, which in
+       the flat design lies among the slices' flops, 13 ps later at SS than the top's own reference register. The
+       top's own timing, on the slice's views, reads the ``tst_scan_in[5]`` path at +48.3 ps, and the rest of the
+       difference lies inside the slice's view and has not been traced. On slice run 16c and top run 22 (previous
+       RTL) the check passed in every mode at both corners
    * - 10
      - Over 64 blocks one lost cycle gives 969.2 against the minimum of 969.6, and counting from the first
        accepted granule gives about 960.
@@ -106,12 +111,12 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
      - moderate
      - 280 ps a side is the latest arrival at SS with the late derate, so no sink passes 560 ps. The mean target
        is about 250 ps a side.
-     - clock tree of both levels (``make checks-clock-tree`` on slice run 16c and top run 22, commit 70a40e9,
-       RTL of c2ef170; not yet run on the RTL of 69dec96): run, and not met. The slice pins arrive at 186.4 to 220.5 ps, inside their 280 ps, and the latest sink at
-       599.0 ps at SS (a collector hop register, after the final ECO stage made eight of the top's clock cells
-       faster; top run 19: 613.5 ps), but the slice's own tree puts its flops 312 to 375 ps after its pin, and the
-       spread over both levels is 146.7 ps at SS and 120.6 ps at FF against 100 ps. Where the slice's tree spends
-       its time, stage by stage, and what a tree within 280 ps needs is in runs/slice_16_tree_stages.rst
+     - clock tree of both levels (``make checks-clock-tree`` on slice run 17 and top run 25, commit 638b3ae,
+       RTL of 69dec96): run, and not met. The slice pins arrive at 201.2 to 215.4 ps, inside their 280 ps, and
+       the latest sink at 594.0 ps at SS, but the slice's flops arrive at 505.2 to 594.0 ps, about 290 to 390 ps
+       after their pin, and the spread over both levels is 120.8 ps at SS and 119.7 ps at FF against 100 ps.
+       Where the slice's tree spends its time, stage by stage, and what a tree within 280 ps needs is in
+       runs/slice_16_tree_stages.rst
    * - 12
      - Beat 17 of a block waits with ``eg_ready`` low when ``rst_n`` falls or ``tst_mbist_mode`` rises, and the
        receiver sees too many data beats before a header.

@@ -98,10 +98,10 @@ Run    Netlist                      Stage            WNS (ps)  TNS (ps)    Hold 
 22     final ECO, every net again   6 extracted      +10.38    0.0         +0.32  0                      0    n/a          top_22_final_eco.rst
 23     final ECO, dry run           no routing       n/a       n/a         n/a    n/a                    n/a  n/a          top_22_final_eco.rst
 24     repeater, neighbours again   stopped by hand  n/a       n/a         n/a    n/a                    2k+  n/a          top_22_final_eco.rst
-25     RTL of 69dec96, 7,611 flops  5 fix-up and VT  +1.1      n/a         -15.5  0                      0    n/a          top_25_routed.rst
+25     RTL of 69dec96, 7,611 flops  6 final report   +12.89    0.0         +3.1   0                      0    n/a          top_25_routed.rst
 =====  ===========================  ===============  ========  ==========  =====  =====================  ===  ===========  ==========================
 
-Top run 25 is read after its fix-up and threshold-voltage stage on slice run 17's final views (routed, before the fix-up: -95.8 ps and -53.6 ps); its final ECO stage and final report have not run. Top runs 21 to 23 start from top run 19's final database and run 24 from run 22's first pass; run 22 is read in
+Top run 25 is read in the flow's final report after its fix-up, the final ECO stage's two passes and the threshold-voltage stage, on slice run 17's final views (hold at FF from the last stage's own extraction; routed, before the fix-up: -95.8 ps and -53.6 ps). Top runs 21 to 23 start from top run 19's final database and run 24 from run 22's first pass; run 22 is read in
 the flow's final report after the final ECO stage's two passes and the threshold-voltage stage; run 21's count is
 the router's markers when the stage stopped, run 24's when it was stopped by hand, and run 23 was a dry run of the
 stage (``ECO_FINAL_DRY_RUN=1``), which wrote nothing. Top run 18 is read in the flow's final report after its fix-up and threshold-voltage stage; its routed database
@@ -216,6 +216,13 @@ CI, ``bash .ci/run`` (119d69d)             every step passed, 22 minutes (1,303 
                                            empty HOME, bare environment
 CI, ``bash .ci/run`` (7ca5753)             every step passed, 18 minutes (1,077 s), clean  this table
                                            clone, empty HOME, bare environment
+Eight-slice evict and backpressure runs    evict: the bench's refresh period was sized     this table
+(4fef5c9, 8645a67)                         for six slices, fixed in 8645a67 and passing;
+                                           backpressure: the top's slot reserve of six
+                                           keeps both ports closed with five slots free
+CI, ``bash .ci/run`` (09ce361)             every step passed, 23 minutes (1,367 s) beside  this table
+                                           the top's sign-off run, clean clone, empty
+                                           HOME, bare environment
 =========================================  ==============================================  ===========================
 
 Sign-off
@@ -289,4 +296,13 @@ slice checks, slice run 17                             scan, chains, MBIST, pin 
                                                        (98.2 ps at worst) pass
 ``make checks-selftest`` on slice run 17 (3811fe3)     every check fails on its bad input, the keep-out    this table
                                                        and SRAM slack checks among them
+``signoff`` whole, top run 25 with slice run 17        stopped by hand after gatesim failed on the final   signoff_13.rst
+(638b3ae)                                              netlist (MBIST done one edge late, a bench race)
+``signoff --only gatesim``, top run 25 (d78c0bd)       24 of 24 with the start pin set at a falling edge   signoff_13.rst
+``signoff`` whole, top run 25 with slice run 17        top PASS (29 pass): setup +12.9 ps at SS, hold      signoff_13.rst
+(d78c0bd)                                              +3.1 ps at FF, IR 1.45%, clock slew 51.3 ps
+``make checks``, slice run 17 and top run 25           scan, chains, SLVT, MBIST, pin vias and SRAM pin    signoff_13.rst
+                                                       slack pass; flat timing (test ports), the clock
+                                                       tree (spread 120.8 ps) and the four-state reset
+                                                       of the netlists fail
 =====================================================  ==================================================  ==================
