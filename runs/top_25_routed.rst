@@ -94,7 +94,11 @@ the top) and the SRAM pin slack (98.2 ps, also flat). Three checks failed:
   (``D = (f0 | Q | g) & (~Q | f1) & C``, which is ``Q & ~Q`` in reset). The silicon resolves that to 0 and the
   gate models do not. The first write and the broadcast snoop then read the unknown state, and the slices' snoop
   priority flags carry it into the collector. A trial that forced that net low for 3 ns during reset passed with
-  every control output known. The structure is already in the slice's synthesis netlist.
+  every control output known. The structure is already in the slice's synthesis netlist: the check on both
+  levels' synthesis netlists fails the same way. A trial in a scratch copy, not in the tree, formed each entry's
+  next state and reason in an ``always_comb``, registered them with the reset applied last
+  (``state_q[e] <= rst_n ? state_next : FREE``) and kept those wires through synthesis; with that slice synthesis
+  (17,838.6 um2 against 17,892.9 um2) and the top's, the check passed with 10 of 10 outputs known over 699 cycles.
 
 =================================  ==========================  ==========================
 Check                              Top run 22 (previous RTL)   Top run 25

@@ -51,8 +51,9 @@ again at d78c0bd; runs/signoff_13.rst), so the design is not signed off as a who
   built its next state as a mux on its own output with the reset folded into both inputs, which the silicon resolves
   to 0 and the gate models do not. Forcing that one net low during reset makes the simulation pass with every
   output known. Since 69dec96 the slices' snoop priority flags carry the unknown into the collector. The repair
-  (reset applied after the state's next-state logic, with that wire kept through synthesis) changes the slice's
-  RTL and needs a new layout of both levels. On the RTL the check passes.
+  (reset applied after the state's next-state logic, with that wire kept through synthesis) passed the check in a
+  trial on the synthesis netlists, but it changes the slice's RTL and needs a new layout of both levels, so it is
+  not in the tree (runs/top_25_routed.rst). On the RTL the check passes.
 
 Known weaknesses: at eight slices the bench's `backpressure` run fails (no write accepted within 40,000 cycles). The
 top's slot allocator closes both ports while fewer than six slots are free, a reserve sized for the writes that six
