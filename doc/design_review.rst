@@ -95,9 +95,9 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
        only: setup -4.8 ps at SS from ``tst_scan_in[5]`` to a scan input in slice 0, hold -2.9 ps at FF from a
        collector register to ``tst_scan_out[106]``. The port budgets count from the mean clock arrival, which in
        the flat design lies among the slices' flops, 13 ps later at SS than the top's own reference register. The
-       top's own timing, on the slice's views, reads the ``tst_scan_in[5]`` path at +48.3 ps, and the rest of the
-       difference lies inside the slice's view and has not been traced. On slice run 16c and top run 22 (previous
-       RTL) the check passed in every mode at both corners
+       top's own timing, on the slice's views, reads the ``tst_scan_in[5]`` path at +48.3 ps, because the views
+       leave out the 5% derate inside the slice (a view written with the derates removed has the same arcs). On
+       slice run 16c and top run 22 (previous RTL) the check passed in every mode at both corners
    * - 10
      - Over 64 blocks one lost cycle gives 969.2 against the minimum of 969.6, and counting from the first
        accepted granule gives about 960.

@@ -83,8 +83,11 @@ the top) and the SRAM pin slack (98.2 ps, also flat). Three checks failed:
   five in slice 0 to ``u_egress.eg_data[108]/SI``, and hold -2.9 ps at FF from a collector hop register through
   one buffer to ``tst_scan_out[106]``. The port budgets count from the mean clock arrival, which the flat design
   takes at a slice 5 tag register (536.7 ps at SS), 13 ps after the top's own reference register. The top's own
-  timing reads the ``tst_scan_in[5]`` path at +48.3 ps on the slice's views; the rest of the difference lies inside
-  the view and has not been traced. Between registers the flat design meets (setup +4.5 ps at SS, hold +3.1 ps at
+  timing reads the ``tst_scan_in[5]`` path at +48.3 ps on the slice's views. Most of the rest is the slice's own
+  derate: a trial that wrote the slow view of slice run 17 once with the slice's constraints and once with their
+  5% derates removed (``unset_timing_derate`` before ``write_timing_model``) gave the same arcs to the digit
+  (setup -86.87 ps at ``tst_scan_in[5]``), so the views leave the derate on the slice's internal data and clock
+  paths out, about 29 ps on this path. Between registers the flat design meets (setup +4.5 ps at SS, hold +3.1 ps at
   FF).
 * The clock tree: latest sink 594.0 ps at SS, slice pins 201.2 to 215.4 ps, spread 120.8 ps at SS and 119.7 ps at
   FF against 100 ps.

@@ -38,8 +38,9 @@ again at d78c0bd; runs/signoff_13.rst), so the design is not signed off as a who
   input in slice 0 (func and scan_capture; -3.8 ps in mbist), and hold -2.9 ps at FF from a collector register to
   `tst_scan_out[106]` (scan_shift; -1.3 ps in mbist, -0.2 ps in func). Port budgets count from the mean clock arrival,
   which in the flat design lies among the slices' flops, 13 ps later at SS than the register that the top's own
-  timing takes. The top's own timing, on the slice's views, reads the `tst_scan_in[5]` path at +48.3 ps, and the rest
-  of that difference lies inside the slice's view and has not been traced. Every path between registers meets
+  timing takes. The top's own timing, on the slice's views, reads the `tst_scan_in[5]` path at +48.3 ps: the views
+  leave out the 5% derate inside the slice (a view written with the derates removed has the same arcs), about 29 ps
+  on this path. Every path between registers meets
   (setup +4.5 ps at SS, hold +3.1 ps at FF), and across the slice boundary every path but the scan inputs keeps
   +12.5 ps of setup at SS and +10.2 ps of hold at FF.
 - The clock spread over flops and SRAM pins of both levels is 120.8 ps at SS and 119.7 ps at FF against 100 ps.
