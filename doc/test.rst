@@ -54,10 +54,10 @@ during placement and writes their order to ``scan_chains.txt`` in its results fo
 into a slice, so a slice chain is closed inside its slice and the top only wires its ends to the top pins.
 
 ===================  ======  ===========================  ==========================================
-Level                Chains  Top pins                     Flops a chain (slice run 11, top run 15)
+Level                Chains  Top pins                     Flops a chain (slice run 17, top run 25)
 ===================  ======  ===========================  ==========================================
-Slice ``s``          16      ``16*s`` to ``16*s + 15``    549 or 550
-Top's own logic      16      96 to 111                    465 to 476
+Slice ``s``          16      ``16*s`` to ``16*s + 15``    555 or 556
+Top's own logic      16      96 to 111                    471 to 476
 ===================  ======  ===========================  ==========================================
 
 The slice splits its flops into 16 strips from west to east, and each chain runs down the west half of its strip
@@ -213,18 +213,19 @@ Check                                        Database                        Res
 ===========================================  ==============================  ============================================
 ``scripts/chain_report.tcl``, slice          slice run 17, routed            PASS, 16 chains, every one of 8,887 flops on
                                                                              exactly one chain
-``scripts/chain_report.tcl``, top            top run 17, routed              PASS, 112 chains, every one of the top's
-                                                                             7,605 flops on exactly one chain
+``scripts/chain_report.tcl``, top            top run 25, routed              PASS, 112 chains, every one of the top's
+                                                                             7,611 flops on exactly one chain
 ``scripts/scan_shift_sim.sh``, slice         slice run 17, routed            PASS, 16 chains, longest 556 flops
-``scripts/scan_shift_sim.sh``, top           top run 17 and slice run 14     PASS, 112 chains, longest 553 flops
+``scripts/scan_shift_sim.sh``, top           top run 25 and slice run 17     PASS, 112 chains, longest 556 flops
 ``scripts/mbist_netlist_sim.sh``, slice      slice run 17, routed            PASS, 9 SRAMs in 2,566 cycles
-``scripts/mbist_netlist_sim.sh``, top        top run 17 and slice run 14     PASS, 54 SRAMs in 2,570 cycles, result
+``scripts/mbist_netlist_sim.sh``, top        top run 25 and slice run 17     PASS, 54 SRAMs in 2,570 cycles, result
                                                                              bits shifted out and checked
-RTL bench ``+test=mbist``                    RTL at commit c46334d           PASS, 54 SRAMs in 2,570 cycles
+RTL bench ``+test=mbist``                    RTL at commit 69dec96           PASS, 54 SRAMs in 2,570 cycles
 ===========================================  ==============================  ============================================
 
-The chains, the tables and the netlist figures come from the routed databases of slice run 14 and top run 17.
-Sign-off times the ``scan_shift`` mode with the trees built: hold in that mode is met at every corner in the slice
-(slice run 14, sign-off run 07) and misses by up to 7.6 ps at FF at the top (top run 17, scan inputs inside the
-collector hop ``g_collect[2]``), the same misses as in the functional mode. The 10 ns settling of ``tst_scan_en`` rests on the multicycle paths of the
+The netlist figures come from ``make checks`` on the routed databases of slice run 17 and top run 25 (commit
+638b3ae), and the chain tables above from the databases that their heading names. Sign-off times the ``scan_shift``
+mode with the trees built: hold in that mode is met at every corner at both levels (sign-off runs 12 and 13, +7.3 ps
+and +3.1 ps at FF). Flat timing across both levels reads -2.9 ps of hold at FF in that mode at ``tst_scan_out[106]``
+(runs/signoff_13.rst). The 10 ns settling of ``tst_scan_en`` rests on the multicycle paths of the
 constraints and has no check of its own. No ATPG patterns or fault coverage figures exist for either level.
