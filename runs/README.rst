@@ -223,6 +223,8 @@ Eight-slice evict and backpressure runs    evict: the bench's refresh period was
 CI, ``bash .ci/run`` (09ce361)             every step passed, 23 minutes (1,367 s) beside  this table
                                            the top's sign-off run, clean clone, empty
                                            HOME, bare environment
+CI, ``bash .ci/run`` (c90d687)             every step passed, 19 minutes (1,164 s), clean  this table
+                                           clone, empty HOME, bare environment
 =========================================  ==============================================  ===========================
 
 Sign-off

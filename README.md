@@ -96,7 +96,7 @@ runs/signoff_13.rst give their checks.
 | Routing, DRC, LVS, antennas, macro views | clean; the layout holds the macro views it was made with | slice run 17 and top run 25: 0 router violations, signoff routing, LVS (metal traced to pins, the kit has no LVS deck), DRC (on the windows that the command draws) and macros pass; no router V1 cut within 30 nm of a pin's own V1 cut (40,344 and 30,904 pin cuts); the kit has no antenna rules | sign-off runs 12 and 13; `make checks-pin-vias-slice checks-pin-vias-top` (638b3ae) | met |
 | Gate-level bench and netlist against RTL | bench passes on the netlists; final netlist matches the RTL | slice run 17 and top run 25: gatesim, equiv and rtl pass (slice rtl 6 of 6, top 7 of 7) | sign-off runs 12 and 13 | met |
 | Repair after routing | routed timing repaired by scripted stages | the router's database gets a fix-up (clock drivers sized, or split when already the largest, slew, capacitance and hold, constraints read again on the extracted wires), the threshold-voltage stage (`flow/lib/eco_vt.tcl`), the clock-skew stage (`flow/lib/eco_skew.tcl`, slice) and the final ECO stage (`flow/lib/eco_final.tcl`, top, then the threshold-voltage stage again). Slice run 17: routed -98.0 ps, fix-up -102.2, threshold voltage +2.5, skew +4.45 ps at SS. Top run 25: routed -95.8 ps at SS and -53.6 ps at FF, fix-up -34.8 and -15.5 ps, threshold voltage +1.1 ps, final ECO stage (every net routed again) -2.0 ps and +0.67 ps, its second pass +3.09 ps at FF, threshold voltage again +12.9 ps at SS | slice run 17 (1b3a10f, c0e108c); top run 25 (638b3ae); runs/slice_17_routed.rst, runs/top_25_routed.rst | met |
-| CI time | the README's test command from a clean clone in about 20 minutes | 23 minutes (1,367 s) at 09ce361 beside the top's sign-off run, and 18 minutes (1,077 s) at 7ca5753 with nothing else running; every step passed (clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only) | `bash .ci/run` at 09ce361 and 7ca5753 | met |
+| CI time | the README's test command from a clean clone in about 20 minutes | 19 minutes (1,164 s) at c90d687 with nothing else running, and 23 minutes (1,367 s) at 09ce361 beside the top's sign-off run; every step passed (clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only) | `bash .ci/run` at c90d687 and 09ce361 | met |
 | Sign-off | `SIGNOFF PASS` at both levels | slice run 17 `SIGNOFF PASS` (27 checks) and top run 25 `SIGNOFF PASS` (29 checks) on the RTL of 69dec96, with no pending row; `make signoff` also needs every project check, and flat timing, the clock tree and the four-state reset of the netlists fail | sign-off run 12 (runs/signoff_12.rst), sign-off run 13 (runs/signoff_13.rst) | met at both levels; open as a whole |
 
 The protocol models pass: the message model explores 10.1 million states and the pipeline model, which follows the
@@ -112,7 +112,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, ru
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` runs; 18 minutes (1,077 s) from a clean clone with an empty HOME at 7ca5753, the checks on RTL beside the slice's placement): locked limits, reference model tests, the four-state reset simulation, the eight-slice snoop order and evict runs, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
+| `make ci` | the test command (what `.ci/run` runs; 19 minutes (1,164 s) from a clean clone with an empty HOME at c90d687, the checks on RTL beside the slice's placement): locked limits, reference model tests, the four-state reset simulation, the eight-slice snoop order and evict runs, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
 | `make bench`, `make bench-8` | builds the testbench with Verilator and runs its twelve runs; `bench-8` builds it for eight slices and runs the snoop order and evict runs there |
 | `make model-test` | the Python reference model's tests |
 | `make model` | the two Murphi protocol models (outside CI) |
