@@ -218,7 +218,8 @@ ignored, and nothing can be read back.
 Index    Name            Bits       Reset         Meaning
 =======  ==============  =========  ============  ============================================================
 0        ``CTRL``        [0]        1             Enable. 0 turns combining off, and every write's block then
-                                                  leaves as evicted as soon as that write is stored.
+                                                  leaves as soon as that write is stored, as evicted, or as filled
+                                                  if that write completes it.
 0        ``CTRL``        [1]        0             Flush. Writing 1 queues every OPEN entry of every slice as
                                                   flushed. It holds no state.
 1        ``IDLE_LIMIT``  [3:0]      0             Idle time in ticks of 64 cycles after which an OPEN entry is
