@@ -170,6 +170,8 @@ checks-selftest: checks-slice-inputs
 	  python3 scripts/pin_via_check.py tests/scripts/pin_via_near_cut.def $(PIN_VIA_LEFS) --expect-none || failed=1; \
 	expect reset_sim "FAIL, netlist: 1 of 10 control outputs unknown after reset: sn_rsp_hit" \
 	  env WORK=$(SELFTEST_DIR)/reset scripts/reset_sim.sh netlist tests/scripts/reset_unknown_top.v || failed=1; \
+	expect reset_sim_registers "unknown in the netlists at the end of reset: 1, such as u_snoop.credits" \
+	  env WORK=$(SELFTEST_DIR)/reset_folded scripts/reset_sim.sh netlist tests/scripts/reset_folded_top.v || failed=1; \
 	expect scan_shift_sim "FAIL, 1 of 16 chains, such as chain 5" \
 	  env WORK=$(SELFTEST_DIR)/scan scripts/scan_shift_sim.sh slice tests/scripts/scan_short_chain_slice.v \
 	  tests/scripts/scan_short_chain.txt || failed=1; \

@@ -48,6 +48,21 @@ module reset_sim_tb;
   int           written1 = 0;
   int           failed = 0;
   string        failed_names = "";
+  int           registers_unknown = 0;
+  string        verdict = "";
+
+`ifdef RESET_REGISTERS_DUMP
+  // Every register of the netlists, written at the end of reset in a two-valued run (scripts/reset_registers.py)
+  `include "reset_registers_dump.vh"
+`endif
+`ifdef RESET_REGISTERS
+  // The registers that the reset sets from either power-up state (scripts/reset_registers.py)
+  `include "reset_registers.vh"
+`endif
+`ifdef RESET_REGISTERS_RTL
+  // The RTL's registers of the same names (scripts/reset_registers.py)
+  `include "reset_registers_rtl.vh"
+`endif
 
   always #0.5 clk = ~clk;
 
@@ -158,6 +173,44 @@ module reset_sim_tb;
     $display("reset_sim: rst_n low for %0d cycles", RESET_CYCLES);
     $fflush;
     repeat (RESET_CYCLES) @(negedge clk);
+`ifdef RESET_REGISTERS_DUMP
+    begin
+      string file;
+      int fd;
+      if (!$value$plusargs("dump=%s", file)) $fatal(1, "reset_sim: no +dump= file");
+      fd = $fopen(file, "w");
+      dump_reset_registers(fd);
+      $fclose(fd);
+      $display("reset_sim: %0d register values written to %s", RESET_REGISTERS, file);
+      $finish;
+    end
+`endif
+`ifdef RESET_REGISTERS
+    // List the registers that the reset sets but the gate models leave unknown; reset_sim.sh looks them up in the RTL
+    begin
+      string file;
+      int fd;
+      if (!$value$plusargs("unknown=%s", file)) $fatal(1, "reset_sim: no +unknown= file");
+      fd = $fopen(file, "w");
+      check_reset_registers(fd, registers_unknown);
+      $fclose(fd);
+      $display("reset_sim: %0d of %0d registers that the reset sets in two values are unknown at the end of reset",
+               registers_unknown, RESET_REGISTERS);
+    end
+`endif
+`ifdef RESET_REGISTERS_RTL
+    begin
+      string file;
+      int fd;
+      int known;
+      if (!$value$plusargs("known=%s", file)) $fatal(1, "reset_sim: no +known= file");
+      fd = $fopen(file, "w");
+      rtl_reset_registers(fd, known);
+      $fclose(fd);
+      $display("reset_sim: %0d of %0d registers are known in the RTL at the end of reset", known, RTL_REGISTERS);
+      $finish;
+    end
+`endif
     rst_n = 1'b1;
     $display("reset_sim: idle for %0d cycles", IDLE_CYCLES);
     $fflush;
@@ -189,8 +242,10 @@ module reset_sim_tb;
                  checked, first_unknown[i] - RESET_CYCLES);
       end
     end
-    if (failed == 0) $display("RESET_SIM PASS %0d control outputs known in %0d cycles", OUTPUTS, checked);
-    else $display("RESET_SIM FAIL %0d of %0d control outputs unknown after reset:%s", failed, OUTPUTS, failed_names);
+    if (failed != 0)
+      verdict = $sformatf("%0d of %0d control outputs unknown after reset:%s", failed, OUTPUTS, failed_names);
+    if (verdict == "") $display("RESET_SIM PASS %0d control outputs known in %0d cycles", OUTPUTS, checked);
+    if (verdict != "") $display("RESET_SIM FAIL %s", verdict);
     $finish;
   end
 

@@ -14,3 +14,6 @@ select -list {wcc_sram_bank*/t:$dff}
 # (-64.3 ps at SS). Kept wires bound the logic that synthesis may restructure, so eg_ready meets only the last mux.
 setattr -set keep 1 wcc_slice_egress*/w:out_next_data wcc_slice_egress*/w:out_next_strb
 setattr -set keep 1 wcc_slice_egress*/w:urgent_if_kept wcc_slice_egress*/w:urgent_if_sent
+
+# Keep each tag entry's next state, so that the reset stays the last gate in front of its register
+setattr -set keep 1 wcc_slice_tag*/w:*state_next wcc_slice_tag*/w:*reason_next

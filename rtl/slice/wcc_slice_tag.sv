@@ -288,50 +288,58 @@ module wcc_slice_tag
 
     assign tag_q[e] = tag_reg_q;
 
+    logic [1:0] state_next;
+    logic [1:0] reason_next;
+
+    always_comb begin
+      state_next = state_q[e];
+      reason_next = reason_q[e];
+      case (state_q[e])
+        FREE: begin
+          if (alloc_onehot[e]) begin
+            state_next = enable_q ? OPEN : QUEUED;
+            reason_next = REASON_EVICTED;
+          end
+        end
+        OPEN: begin
+          if (snoop_onehot[e]) begin
+            state_next = QUEUED;
+            reason_next = REASON_SNOOPED;
+          end else if (flush) begin
+            state_next = QUEUED;
+            reason_next = REASON_FLUSHED;
+          end else if (full_entries[e]) begin
+            state_next = QUEUED;
+            reason_next = REASON_FILLED;
+          end else if (evict_onehot[e] | idle_expired[e] | (write_onehot[e] & ~enable_q)) begin
+            state_next = QUEUED;
+            reason_next = REASON_EVICTED;
+          end
+        end
+        QUEUED: begin
+          if (start_valid & start_entry[e]) begin
+            state_next = DRAINING;
+          end
+          // A write that passed T before the entry was queued may complete the block. The full flag arrives
+          // three cycles after that write, and the block cannot start before its write has left M.
+          if (full_entries[e]) begin
+            reason_next = REASON_FILLED;
+          end
+        end
+        default: begin
+          if (release_onehot[e]) begin
+            state_next = FREE;
+          end
+        end
+      endcase
+    end
+
     always_ff @(posedge clk) begin
+      state_q[e] <= rst_n ? state_next : FREE;
+      reason_q[e] <= rst_n ? reason_next : REASON_FILLED;
       if (!rst_n) begin
-        state_q[e] <= FREE;
-        reason_q[e] <= REASON_FILLED;
         urgent_q[e] <= 1'b0;
       end else begin
-        case (state_q[e])
-          FREE: begin
-            if (alloc_onehot[e]) begin
-              state_q[e] <= enable_q ? OPEN : QUEUED;
-              reason_q[e] <= REASON_EVICTED;
-            end
-          end
-          OPEN: begin
-            if (snoop_onehot[e]) begin
-              state_q[e] <= QUEUED;
-              reason_q[e] <= REASON_SNOOPED;
-            end else if (flush) begin
-              state_q[e] <= QUEUED;
-              reason_q[e] <= REASON_FLUSHED;
-            end else if (full_entries[e]) begin
-              state_q[e] <= QUEUED;
-              reason_q[e] <= REASON_FILLED;
-            end else if (evict_onehot[e] | idle_expired[e] | (write_onehot[e] & ~enable_q)) begin
-              state_q[e] <= QUEUED;
-              reason_q[e] <= REASON_EVICTED;
-            end
-          end
-          QUEUED: begin
-            if (start_valid & start_entry[e]) begin
-              state_q[e] <= DRAINING;
-            end
-            // A write that passed T before the entry was queued may complete the block. The full flag arrives
-            // three cycles after that write, and the block cannot start before its write has left M.
-            if (full_entries[e]) begin
-              reason_q[e] <= REASON_FILLED;
-            end
-          end
-          default: begin
-            if (release_onehot[e]) begin
-              state_q[e] <= FREE;
-            end
-          end
-        endcase
         if (release_onehot[e]) begin
           urgent_q[e] <= 1'b0;
         end else if (snoop_onehot[e]) begin
