@@ -55,7 +55,8 @@ case "$mode" in
     # Find the registers that the reset sets: run the reset twice in two values, with every flop and latch powered
     # up at 0 and then at 1, and keep each register that ends it at the same known value in both. Each must then be
     # known at the end of reset in the four-state run as well.
-    python3 "$ROOT/scripts/reset_registers.py" dump "$work/reset_registers_dump.vh" "$work/reset_registers.txt" \
+    mkdir -p "$work/list_dump" "$work/list_check" "$work/list_rtl"
+    python3 "$ROOT/scripts/reset_registers.py" dump "$work/list_dump/register_list.vh" "$work/reset_registers.txt" \
       "${netlists[@]}" || fail "no register list from the netlists"
     for value in 0 1; do
       powered=$work/seq_init$value.v
@@ -67,15 +68,15 @@ case "$mode" in
       # definition that the compiler reads stands
       others=()
       for source in "${sources[@]}"; do [ "$source" = "$seq" ] || others+=("$source"); done
-      iverilog -g2012 -DRESET_REGISTERS_DUMP -I "$work" -o "$work/sim_init$value.vvp" -s reset_sim_tb \
+      iverilog -g2012 -DREGISTER_LIST -I "$work/list_dump" -o "$work/sim_init$value.vvp" -s reset_sim_tb \
         "$powered" "${others[@]}" "$ROOT/scripts/reset_sim_tb.sv" > "$work/compile_init$value.log" 2>&1 \
         || fail "Icarus stopped on the run powered up at $value (see $work/compile_init$value.log)"
-      vvp -n "$work/sim_init$value.vvp" +dump="$work/reset_registers_$value.txt" > "$work/sim_init$value.log" 2>&1 \
+      vvp -n "$work/sim_init$value.vvp" +registers="$work/reset_registers_$value.txt" > "$work/sim_init$value.log" 2>&1 \
         || fail "the run powered up at $value stopped (see $work/sim_init$value.log)"
     done
-    python3 "$ROOT/scripts/reset_registers.py" check "$work/reset_registers.vh" "$work/reset_registers.txt" \
+    python3 "$ROOT/scripts/reset_registers.py" check "$work/list_check/register_list.vh" "$work/reset_registers.txt" \
       "$work/reset_registers_0.txt" "$work/reset_registers_1.txt" || fail "no list of the registers that the reset sets"
-    defines=(-DRESET_REGISTERS -I "$work")
+    defines=(-DREGISTER_LIST -I "$work/list_check")
     ;;
   *) fail "the first argument is rtl or netlist" ;;
 esac
@@ -94,7 +95,7 @@ fi
 # Simulate
 echo "$CHECK: simulating"
 plusargs=()
-[ "$mode" = netlist ] && plusargs=(+unknown="$work/reset_registers_unknown.txt")
+[ "$mode" = netlist ] && plusargs=(+registers="$work/reset_registers_unknown.txt")
 vvp -n "$work/sim.vvp" "${plusargs[@]}" | tee "$work/sim.log" | grep --line-buffered -E '^(reset_sim|RESET_SIM)'
 verdict=$(grep -E '^RESET_SIM (PASS|FAIL)' "$work/sim.log" | tail -n 1 || true)
 case "$verdict" in
@@ -112,19 +113,19 @@ if [ "$mode" = netlist ]; then
   count=$(grep -c . "$unknown" || true)
   if [ "$count" -gt 0 ]; then
     echo "$CHECK: looking up $count registers in the RTL"
-    python3 "$ROOT/scripts/reset_registers.py" rtl "$work/reset_registers_rtl.vh" "$unknown" \
+    python3 "$ROOT/scripts/reset_registers.py" rtl "$work/list_rtl/register_list.vh" "$unknown" \
       || fail "no RTL names for the registers in $unknown"
     rtl_sources=("$ROOT/rtl/common/wcc_pkg.sv")
     rtl_sources+=($(ls "$ROOT"/rtl/common/*.sv | grep -v wcc_pkg.sv) "$ROOT"/rtl/slice/*.sv "$ROOT"/rtl/top/*.sv)
     rtl_sources+=("$ROOT/tb/fakeram_256x128.sv")
-    if ! iverilog -g2012 -DRESET_REGISTERS_RTL -I "$work" -o "$work/sim_rtl.vvp" -s reset_sim_tb "${rtl_sources[@]}" \
+    if ! iverilog -g2012 -DREGISTER_LIST -I "$work/list_rtl" -o "$work/sim_rtl.vvp" -s reset_sim_tb "${rtl_sources[@]}" \
         "$ROOT/scripts/reset_sim_tb.sv" > "$work/compile_rtl.log" 2>&1; then
       grep -E 'Unable to bind' "$work/compile_rtl.log" | head -n 5
       fail "Icarus could not find every such register in the RTL (see $work/compile_rtl.log)"
     fi
-    vvp -n "$work/sim_rtl.vvp" +known="$work/reset_registers_known.txt" > "$work/sim_rtl.log" 2>&1 \
+    vvp -n "$work/sim_rtl.vvp" +registers="$work/reset_registers_known.txt" > "$work/sim_rtl.log" 2>&1 \
       || fail "the RTL look-up stopped (see $work/sim_rtl.log)"
-    grep -q "registers are known in the RTL" "$work/sim_rtl.log" || fail "the RTL look-up gave no count"
+    grep -q "are known in the RTL at the end of reset" "$work/sim_rtl.log" || fail "the RTL look-up gave no count"
     known=$(grep -c . "$work/reset_registers_known.txt" || true)
   else
     known=0

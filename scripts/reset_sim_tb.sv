@@ -48,20 +48,12 @@ module reset_sim_tb;
   int           written1 = 0;
   int           failed = 0;
   string        failed_names = "";
-  int           registers_unknown = 0;
+  int           registers_listed = 0;
   string        verdict = "";
 
-`ifdef RESET_REGISTERS_DUMP
-  // Every register of the netlists, written at the end of reset in a two-valued run (scripts/reset_registers.py)
-  `include "reset_registers_dump.vh"
-`endif
-`ifdef RESET_REGISTERS
-  // The registers that the reset sets from either power-up state (scripts/reset_registers.py)
-  `include "reset_registers.vh"
-`endif
-`ifdef RESET_REGISTERS_RTL
-  // The RTL's registers of the same names (scripts/reset_registers.py)
-  `include "reset_registers_rtl.vh"
+`ifdef REGISTER_LIST
+  // A list of registers at the end of reset, from scripts/reset_registers.py
+  `include "register_list.vh"
 `endif
 
   always #0.5 clk = ~clk;
@@ -173,42 +165,16 @@ module reset_sim_tb;
     $display("reset_sim: rst_n low for %0d cycles", RESET_CYCLES);
     $fflush;
     repeat (RESET_CYCLES) @(negedge clk);
-`ifdef RESET_REGISTERS_DUMP
+`ifdef REGISTER_LIST
     begin
       string file;
       int fd;
-      if (!$value$plusargs("dump=%s", file)) $fatal(1, "reset_sim: no +dump= file");
+      if (!$value$plusargs("registers=%s", file)) $fatal(1, "reset_sim: no +registers= file");
       fd = $fopen(file, "w");
-      dump_reset_registers(fd);
+      list_registers(fd, registers_listed);
       $fclose(fd);
-      $display("reset_sim: %0d register values written to %s", RESET_REGISTERS, file);
-      $finish;
-    end
-`endif
-`ifdef RESET_REGISTERS
-    // List the registers that the reset sets but the gate models leave unknown; reset_sim.sh looks them up in the RTL
-    begin
-      string file;
-      int fd;
-      if (!$value$plusargs("unknown=%s", file)) $fatal(1, "reset_sim: no +unknown= file");
-      fd = $fopen(file, "w");
-      check_reset_registers(fd, registers_unknown);
-      $fclose(fd);
-      $display("reset_sim: %0d of %0d registers that the reset sets in two values are unknown at the end of reset",
-               registers_unknown, RESET_REGISTERS);
-    end
-`endif
-`ifdef RESET_REGISTERS_RTL
-    begin
-      string file;
-      int fd;
-      int known;
-      if (!$value$plusargs("known=%s", file)) $fatal(1, "reset_sim: no +known= file");
-      fd = $fopen(file, "w");
-      rtl_reset_registers(fd, known);
-      $fclose(fd);
-      $display("reset_sim: %0d of %0d registers are known in the RTL at the end of reset", known, RTL_REGISTERS);
-      $finish;
+      $display("reset_sim: %0d of %0d registers %s", registers_listed, LIST_FROM, LIST_NOTE);
+      if (LIST_STOPS) $finish;
     end
 `endif
     rst_n = 1'b1;
