@@ -14,7 +14,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-constraints top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-fixup top-eco-vt top-eco-hold top-eco-final top-check top-power-sources top-clean
+.PHONY: top-synth top-constraints top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-fixup top-eco-vt top-eco-hold top-eco-final top-eco-views top-check top-power-sources top-clean
 
 # Set TOP_DO=do- to run one stage on the saved databases, without make remaking the stages before it, for example
 # after an edit of config.mk, which the flow counts as a synthesis input
@@ -65,6 +65,22 @@ top-route:
 	$(MAKE) --no-print-directory top-eco-final TOP_FINAL_ROUTE=touched
 	$(MAKE) --no-print-directory top-eco-vt
 	$(TOP_ORFS) $(TOP_FINISH)
+
+# New slice views or port budgets on a finished top: the threshold-voltage stage, the final ECO stage's two passes
+# and the threshold-voltage stage again, each reading the constraints again (ECO_SDC), then the final steps. It
+# starts from the finished 5_route of top-route, kept as 5_route_views. Top run 26 is this stage on top run 25 (flow
+# of 638b3ae and d78c0bd), for slice run 18's views, whose setup and hold arcs carry the slice's derates, and for
+# port budgets that count from the mean clock arrival of both levels.
+# The threshold-voltage stage swaps the cells of paths under 5 ps of setup at SS, since sign-off extracts on its own.
+TOP_VIEWS_ARGS = ECO_SDC=$(CURDIR)/constraints/wcc_top/flow.sdc ECO_VT_SETUP_MARGIN=5
+top-eco-views:
+	cd $(TOP_RESULTS) && cp -p 5_route.odb 5_route_views.odb && cp -p 5_route.sdc 5_route_views.sdc && \
+		cp -p 5_route.spef 5_route_views.spef
+	$(MAKE) --no-print-directory top-eco-vt $(TOP_VIEWS_ARGS)
+	$(MAKE) --no-print-directory top-eco-final $(TOP_VIEWS_ARGS)
+	$(MAKE) --no-print-directory top-eco-final TOP_FINAL_ROUTE=touched $(TOP_VIEWS_ARGS)
+	$(MAKE) --no-print-directory top-eco-vt $(TOP_VIEWS_ARGS)
+	$(TOP_ORFS) do-finish do-gds
 
 # Timing ECO on the routed, filled database (flow/eco.mk), the last step before the final report
 # Top run 13 went to the final report without it and kept the hold misses that the tree step's repair left at its

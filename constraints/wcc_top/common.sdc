@@ -32,30 +32,38 @@ set_load 10.0 $east_outputs
 set_load 4.0 $north_outputs
 
 # Port budgets from the mean clock arrival
+# Flat timing counts them from the mean of the registers of both levels, which the top sees only through the slices'
+# figures (flat_mean.tcl). Each budget grows by the distance from the reference register to that mean on the side
+# that makes it stricter: an input's latest and an output's earliest arrival by how much later the mean lies, an
+# input's earliest and an output's latest by how much earlier.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set top_constraints [file dirname [file normalize [info script]]]
+source [file join $top_constraints slice_clock.tcl]
+source [file join $top_constraints flat_mean.tcl]
+lassign [wcc_flat_mean_offsets clk $outside] later earlier later_hold earlier_hold
 
 # West edge: write ports
-set_input_delay {*}$outside -max 400 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max 400 $west_outputs
-set_output_delay {*}$outside -min 0 $west_outputs
+set_input_delay {*}$outside -max [expr {400 + $later}] $west_inputs
+set_input_delay {*}$outside -min [expr {0 - $earlier_hold}] $west_inputs
+set_output_delay {*}$outside -max [expr {400 + $earlier}] $west_outputs
+set_output_delay {*}$outside -min [expr {0 - $later_hold}] $west_outputs
 
 # East edge: egress and snoop
-set_input_delay {*}$outside -max 550 $east_inputs
-set_input_delay {*}$outside -min 0 $east_inputs
-set_output_delay {*}$outside -max 550 $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+set_input_delay {*}$outside -max [expr {550 + $later}] $east_inputs
+set_input_delay {*}$outside -min [expr {0 - $earlier_hold}] $east_inputs
+set_output_delay {*}$outside -max [expr {550 + $earlier}] $east_outputs
+set_output_delay {*}$outside -min [expr {0 - $later_hold}] $east_outputs
 
 # North edge: test controller and reset
-set_input_delay {*}$outside -max 500 $north_inputs
-set_input_delay {*}$outside -min 0 $north_inputs
-set_output_delay {*}$outside -max 500 $north_outputs
-set_output_delay {*}$outside -min 0 $north_outputs
+set_input_delay {*}$outside -max [expr {500 + $later}] $north_inputs
+set_input_delay {*}$outside -min [expr {0 - $earlier_hold}] $north_inputs
+set_output_delay {*}$outside -max [expr {500 + $earlier}] $north_outputs
+set_output_delay {*}$outside -min [expr {0 - $later_hold}] $north_outputs
 
 # Static test inputs
 # tst_scan_mode, tst_scan_en and tst_mbist_mode are buffered to every slice, never registered, and change only while
 # rst_n is held low. Every mode holds them by case analysis, so no mode times them. They still take the north
 # budget, which binds in the flow's constraints, where they are left free.
-set_input_delay {*}$outside -max 500 $static_inputs
-set_input_delay {*}$outside -min 0 $static_inputs
+set_input_delay {*}$outside -max [expr {500 + $later}] $static_inputs
+set_input_delay {*}$outside -min [expr {0 - $earlier_hold}] $static_inputs

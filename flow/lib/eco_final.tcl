@@ -29,6 +29,15 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 source $::env(WCC_FLOW_LIB)/wcc_flow.tcl
 lassign [wcc::read_input_parasitics eco_final] spef scenes
+
+# Read the level's constraints again where ECO_SDC names them, as the fix-up does (eco.tcl), for new slice views or
+# port budgets on a finished layout
+if {[env_var_exists_and_non_empty ECO_SDC]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  puts "eco_final: constraints read again from $::env(ECO_SDC)"
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -13,11 +13,22 @@ set_propagated_clock [all_clocks]
 source $::env(WCC_FLOW_LIB)/wcc_flow.tcl
 lassign [wcc::read_input_parasitics eco_vt] spef scenes
 
-# Settings: the threshold voltages to leave (most to least), the one to take, and the hold to keep at the fast corner
+# Read the level's constraints again where ECO_SDC names them, as the fix-up does (eco.tcl), for new slice views or
+# port budgets on a finished layout
+if {[env_var_exists_and_non_empty ECO_SDC]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  puts "eco_vt: constraints read again from $::env(ECO_SDC)"
+}
+
+# Settings: the threshold voltages to leave (most to least), the one to take, the hold to keep at the fast corner,
+# and the setup slack under which a path's cells are swapped
 set from_vts [expr {[info exists ::env(ECO_VT_FROM)] ? $::env(ECO_VT_FROM) : "R L"}]
 set to_vt [expr {[info exists ::env(ECO_VT_TO)] ? $::env(ECO_VT_TO) : "SL"}]
 set hold_floor [expr {[info exists ::env(ECO_VT_HOLD_FLOOR)] ? $::env(ECO_VT_HOLD_FLOOR) : 5}]
 set passes [expr {[info exists ::env(ECO_VT_PASSES)] ? $::env(ECO_VT_PASSES) : 6}]
+set setup_margin [expr {[info exists ::env(ECO_VT_SETUP_MARGIN)] ? $::env(ECO_VT_SETUP_MARGIN) : 0}]
 
 proc worst {scene delay} {
   set path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1]
@@ -82,7 +93,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 
   # Swap every cell of a slower threshold on the paths that miss setup at the slow corner
   set count 0
-  foreach name [path_insts slow max 0] {
+  foreach name [path_insts slow max $setup_margin] {
     if {[dict exists $swapped $name] || [dict exists $kept $name]} {
       continue
     }
