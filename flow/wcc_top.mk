@@ -71,13 +71,16 @@ top-route:
 # starts from the finished 5_route of top-route, kept as 5_route_views. Top run 26 is this stage on top run 25 (flow
 # of 638b3ae and d78c0bd), for slice run 18's views, whose setup and hold arcs carry the slice's derates, and for
 # port budgets that count from the mean clock arrival of both levels.
-# The threshold-voltage stage swaps the cells of paths under 5 ps of setup at SS, since sign-off extracts on its own.
-TOP_VIEWS_ARGS = ECO_SDC=$(CURDIR)/constraints/wcc_top/flow.sdc ECO_VT_SETUP_MARGIN=5
+# The threshold-voltage stage swaps the cells of paths under 5 ps of setup at SS, since sign-off extracts on its own,
+# and the final ECO stage takes hold buffers off the paths still under 5 ps where hold can spare them.
+TOP_VIEWS_ARGS = ECO_SDC=$(CURDIR)/constraints/wcc_top/flow.sdc ECO_VT_SETUP_MARGIN=5 ECO_FINAL_UNBUFFER=5
+# TOP_VIEWS_ROUTE=touched routes only what the first final pass adds, for a second round on views that differ little
+TOP_VIEWS_ROUTE ?= all
 top-eco-views:
 	cd $(TOP_RESULTS) && cp -p 5_route.odb 5_route_views.odb && cp -p 5_route.sdc 5_route_views.sdc && \
 		cp -p 5_route.spef 5_route_views.spef
 	$(MAKE) --no-print-directory top-eco-vt $(TOP_VIEWS_ARGS)
-	$(MAKE) --no-print-directory top-eco-final $(TOP_VIEWS_ARGS)
+	$(MAKE) --no-print-directory top-eco-final TOP_FINAL_ROUTE=$(TOP_VIEWS_ROUTE) $(TOP_VIEWS_ARGS)
 	$(MAKE) --no-print-directory top-eco-final TOP_FINAL_ROUTE=touched $(TOP_VIEWS_ARGS)
 	$(MAKE) --no-print-directory top-eco-vt $(TOP_VIEWS_ARGS)
 	$(TOP_ORFS) do-finish do-gds

@@ -314,6 +314,78 @@ foreach row [short_holds] {
 }
 puts "eco_final: $hold_buffers hold buffers"
 
+# Endpoints short of ECO_FINAL_UNBUFFER ps of setup at the slow corner (where it is set) lose hold buffers from
+# their worst path, nearest the endpoint first, while the hold through each buffer keeps the hold target and one and
+# a half times the buffer's own delay to spare at every corner, since the wire that it drove then loads its driver.
+# With the slice's views derated, the top's scan inputs into slices 0 and 5 missed setup at SS by up to 0.5 ps after
+# the threshold-voltage stage, behind chains of hold buffers.
+set unbuffered {}
+if {[info exists ::env(ECO_FINAL_UNBUFFER)] && $new_cells_allowed} {
+  set unbuffer_target $::env(ECO_FINAL_UNBUFFER)
+  set unbuffer_share 1.5
+  proc buffer_delay {path cell} {
+    set arrivals {}
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {$name eq "$cell/A" || $name eq "$cell/Y"} { dict set arrivals $name [get_property $point arrival] }
+    }
+    if {[dict size $arrivals] != 2} { return "" }
+    return [expr {[dict get $arrivals $cell/Y] - [dict get $arrivals $cell/A]}]
+  }
+  # Read every short path's hold buffers before the next query, which frees the paths found before it
+  set short {}
+  foreach path [find_timing_paths -path_delay max -scenes $slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $unbuffer_target] {
+    set points [get_property $path points]
+    set buffers {}
+    foreach point [lreverse $points] {
+      if {![regexp {^(.*/)?(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> prefix base]} { continue }
+      set cell "$prefix$base"
+      if {![string match BUF* [get_property [get_cells $cell] ref_name]]} { continue }
+      set gain [buffer_delay $path $cell]
+      if {$gain ne ""} { lappend buffers [list $cell $gain] }
+    }
+    lappend short [list [get_full_name [get_property [lindex $points end] pin]] [get_property $path slack] $buffers]
+  }
+  puts "eco_final: [llength $short] endpoints under $unbuffer_target ps of setup at the slow corner"
+  foreach row $short {
+    lassign $row end slack buffers
+    if {![llength $buffers]} {
+      puts [format "eco_final: %s (setup %.2f ps) has no hold buffer on its worst path" $end $slack]
+    }
+    foreach pair $buffers {
+      if {$slack >= $unbuffer_target} { break }
+      lassign $pair cell gain
+      if {$cell in $unbuffered} { continue }
+      set spare 1
+      set holds {}
+      foreach scene $scenes {
+        set hold_path [lindex [find_timing_paths -path_delay min -through [get_pins $cell/Y] -scenes $scene \
+          -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$hold_path eq ""} { continue }
+        set delay [buffer_delay $hold_path $cell]
+        set hold [get_property $hold_path slack]
+        lappend holds [format "%s %.1f ps less %.1f" $scene $hold $delay]
+        if {$delay eq "" || $hold - $unbuffer_share * $delay < $hold_target} { set spare 0 }
+      }
+      if {!$spare} {
+        puts [format "eco_final: %s (setup %.2f ps) keeps hold buffer %s (hold %s)" $end $slack $cell \
+          [join $holds {, }]]
+        continue
+      }
+      lappend unbuffered $cell
+      puts [format "eco_final: %s (setup %.2f ps) loses hold buffer %s (%.1f ps at the slow corner)" $end $slack \
+        $cell $gain]
+      set slack [expr {$slack + $gain}]
+    }
+  }
+  if {[llength $unbuffered]} {
+    remove_buffers [get_cells $unbuffered]
+  }
+  puts "eco_final: [llength $unbuffered] hold buffers taken out for setup"
+  report_state "after the hold buffers taken out"
+}
+
 # 3. Clock slew: split the nets whose register clock pins read over the limit at the slow corner
 set clock_drivers [dict create]
 foreach pin [all_registers -clock_pins] {

@@ -29,6 +29,8 @@ set to_vt [expr {[info exists ::env(ECO_VT_TO)] ? $::env(ECO_VT_TO) : "SL"}]
 set hold_floor [expr {[info exists ::env(ECO_VT_HOLD_FLOOR)] ? $::env(ECO_VT_HOLD_FLOOR) : 5}]
 set passes [expr {[info exists ::env(ECO_VT_PASSES)] ? $::env(ECO_VT_PASSES) : 6}]
 set setup_margin [expr {[info exists ::env(ECO_VT_SETUP_MARGIN)] ? $::env(ECO_VT_SETUP_MARGIN) : 0}]
+# ECO_VT_REGISTERS = 1 swaps the launching registers too, whose clock-to-output binds where one drives a long net
+set registers_too [expr {[info exists ::env(ECO_VT_REGISTERS)] && $::env(ECO_VT_REGISTERS)}]
 
 proc worst {scene delay} {
   set path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1]
@@ -48,16 +50,18 @@ proc report_state {label} {
 
 # Return the faster twin of a combinational cell, or an empty string
 proc twin {inst} {
-  global from_vts to_vt
+  global from_vts to_vt registers_too
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} $master] || [[$inst getMaster] isBlock]} {
+  set excluded [expr {$registers_too ? {^(ICG|DHL|DLL|TAP|FILL|DECAP)} : {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)}}]
+  if {[regexp $excluded $master] || [[$inst getMaster] isBlock]} {
     return ""
   }
   if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] || [lsearch -exact $from_vts $vt] < 0} {
     return ""
   }
+  # A clock cell keeps its threshold voltage; a register's own clock pin does not count
   foreach net [lmap iterm [$inst getITerms] {$iterm getNet}] {
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![regexp {^(DFF|SDF)} $master]} {
       return ""
     }
   }
