@@ -17,7 +17,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(SLICE_RTL),SLICE_RTL="$(SLICE_RTL)") \
 	$(if $(RTL_DIR),RTL_DIR="$(RTL_DIR)")
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-eco-fixup slice-pins slice-eco-move slice-eco-skew slice-eco-vt slice-final slice-finish slice-abstract \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-eco-fixup slice-pins slice-eco-move slice-eco-skew slice-eco-vt slice-eco-swap slice-eco-final slice-final slice-finish slice-abstract \
 	slice-check slice-clean
 
 slice-synth:
@@ -111,6 +111,32 @@ slice-eco-skew:
 	grep -q "eco_skew: after the swaps" $(SLICE_WORK)/logs/asap7/wcc_slice/base/5_8_skew.log
 	cd $(SLICE_RESULTS) && sha1sum 5_route.odb > eco.sha1
 
+# Named threshold-voltage swaps on 5_route (flow/lib/eco_swap.tcl), with no wire changed: SLICE_SWAPS lists
+# "instance master" pairs of one placement. On slice run 18 the clock-skew stage had made the egress output gate
+# RVT for setup margin into eg_data, and sign-off then read 11 of its port registers 50.3 ps after the mean clock
+# arrival at SS, over the 50 ps that port timing allows; LVT takes them 7.7 ps earlier.
+SLICE_SWAPS ?= u_egress.u_out_gate.u_icg ICGx8DC_ASAP7_75t_L
+slice-eco-swap:
+	cd $(SLICE_RESULTS) && test -f 5_route.odb
+	ECO_INPUT=5_route ECO_OUTPUT=5_route ECO_SWAPS="$(SLICE_SWAPS)" $(SLICE_ORFS) run \
+		RUN_SCRIPT=$(SLICE_ROOT)/flow/lib/eco_swap.tcl RUN_LOG_NAME_STEM=5_9_swap
+	grep -q "eco_swap: after the swaps" $(SLICE_WORK)/logs/asap7/wcc_slice/base/5_9_swap.log
+	cd $(SLICE_RESULTS) && sha1sum 5_route.odb > eco.sha1
+
+# The final ECO stage (flow/lib/eco_final.tcl) on 5_route, with only the nets that it touches routed again: hold by
+# slower registers, slew and capacitance by faster drivers or repeaters. No stage after the fix-up watched slew, and
+# slice run 18 ended them with one long wire from a BUFx16f at 357.5 ps at SS. Clock nets are left alone (the tree
+# keeps its own limit).
+SLICE_FINAL_ARGS = ECO_FINAL_HOLD=3 ECO_FINAL_SETUP_FLOOR=3 ECO_FINAL_CLOCK_SLEW=1000 \
+	ECO_FINAL_BUFFER=BUFx4f_ASAP7_75t_L ECO_FINAL_ROUTE=touched
+slice-eco-final:
+	cd $(SLICE_RESULTS) && cp -p 5_route.odb 5_route_prefinal.odb && cp -p 5_route.sdc 5_route_prefinal.sdc && \
+		cp -p 5_route.spef 5_route_prefinal.spef
+	ECO_INPUT=5_route_prefinal ECO_OUTPUT=5_route $(SLICE_FINAL_ARGS) $(SLICE_ORFS) run \
+		RUN_SCRIPT=$(SLICE_ROOT)/flow/lib/eco_final.tcl RUN_LOG_NAME_STEM=5_8_final
+	grep -q "eco_final: after the stage" $(SLICE_WORK)/logs/asap7/wcc_slice/base/5_8_final.log
+	cd $(SLICE_RESULTS) && sha1sum 5_route.odb > eco.sha1
+
 # Fill, final report and GDS from the saved 5_route, after an ECO stage run by hand
 slice-finish:
 	$(SLICE_ORFS) do-finish do-gds
@@ -124,14 +150,20 @@ slice-eco-vt:
 # The repair round (slice-eco) is left out: in slice run 15 it took routed setup at SS from -58.4 to -89.1 ps, where
 # its repair had estimated +0.2 ps, and run 15b, with the fix-up and the threshold-voltage stage on the router's
 # database, reached +3.2 ps. The clock-skew stage follows the threshold-voltage stage; on slice run 16 it took the
-# last endpoints from -1.6 to +0.7 ps (run 16c). The pin and move stages are not part of it: the pins now come from
-# the position file exactly, and a move names cells of one placement.
+# last endpoints from -1.6 to +0.7 ps (run 16c). The threshold-voltage stage then runs twice more, with a 3 ps
+# margin and then with the launching registers as well: slice run 18 left the clock-skew stage at -1.9 ps at SS on
+# one path from an LVT register driving 10.6 fF, and two registers made SLVT took it to +3.0 ps. The pin and move
+# stages are not part of it: the pins now come from the position file exactly, and a move names cells of one
+# placement.
 slice-final:
 	$(SLICE_ORFS) $(SLICE_DO)route
 	cd $(SLICE_RESULTS) && cp 5_route.odb 5_route_routed.odb && cp 5_route.sdc 5_route_routed.sdc
 	$(MAKE) --no-print-directory slice-eco-fixup
 	$(MAKE) --no-print-directory slice-eco-vt
 	$(MAKE) --no-print-directory slice-eco-skew
+	$(MAKE) --no-print-directory slice-eco-vt ECO_VT_PASSES=12 ECO_VT_SETUP_MARGIN=3
+	$(MAKE) --no-print-directory slice-eco-vt ECO_VT_REGISTERS=1 ECO_VT_SETUP_MARGIN=3
+	$(MAKE) --no-print-directory slice-eco-final
 	$(SLICE_ORFS) $(SLICE_DO)finish $(if $(SLICE_DO),do-gds)
 
 # Write the slice's LEF and one Liberty view a corner, each corner in a session of its own, and the slice's clock

@@ -14,7 +14,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-constraints top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-fixup top-eco-vt top-eco-hold top-eco-final top-eco-views top-check top-power-sources top-clean
+.PHONY: top-synth top-constraints top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-fixup top-eco-vt top-eco-hold top-eco-final top-eco-views top-eco-swap top-finish top-check top-power-sources top-clean
 
 # Set TOP_DO=do- to run one stage on the saved databases, without make remaking the stages before it, for example
 # after an edit of config.mk, which the flow counts as a synthesis input
@@ -83,6 +83,21 @@ top-eco-views:
 	$(MAKE) --no-print-directory top-eco-final TOP_FINAL_ROUTE=$(TOP_VIEWS_ROUTE) $(TOP_VIEWS_ARGS)
 	$(MAKE) --no-print-directory top-eco-final TOP_FINAL_ROUTE=touched $(TOP_VIEWS_ARGS)
 	$(MAKE) --no-print-directory top-eco-vt $(TOP_VIEWS_ARGS)
+	$(TOP_ORFS) do-finish do-gds
+
+# Named threshold-voltage swaps on 5_route (flow/lib/eco_swap.tcl), with no wire changed: TOP_SWAPS lists
+# "instance master" pairs of one placement. Top run 26 took 26 buffers on the hold paths of the scan inputs back to
+# RVT after slice run 18's final views, on which the threshold-voltage stage's earlier SLVT swaps for setup (made on
+# slice run 17's views) were no longer needed and left hold -1.4 ps at FF.
+top-eco-swap:
+	cd $(TOP_RESULTS) && test -f 5_route.odb && test -n "$(TOP_SWAPS)"
+	ECO_INPUT=5_route ECO_OUTPUT=5_route ECO_SWAPS="$(TOP_SWAPS)" $(TOP_ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/lib/eco_swap.tcl RUN_LOG_NAME_STEM=5_9_swap
+	grep -q "eco_swap: after the swaps" $(TOP_WORK)/logs/asap7/wcc_top/base/5_9_swap.log
+	cd $(TOP_RESULTS) && sha1sum 5_route.odb > eco.sha1
+
+# Fill, final report and GDS from the saved 5_route, after an ECO stage run by hand
+top-finish:
 	$(TOP_ORFS) do-finish do-gds
 
 # Timing ECO on the routed, filled database (flow/eco.mk), the last step before the final report

@@ -1,18 +1,18 @@
 name,figure,value
 wcc_slice,bench_granules_per_kcycle,969.7
 wcc_slice,bench_mbist_cycles,2570
-wcc_slice,cell_area_um2,7888.04
+wcc_slice,cell_area_um2,7760.07
 wcc_slice,core_area_um2,33483.1
 wcc_slice,die_area_um2,33965.6
 wcc_slice,excepted_endpoints,0
 wcc_slice,exceptions,12
-wcc_slice,hold_slack_ns,0.00725
+wcc_slice,hold_slack_ns,0.002686
 wcc_slice,period_ns,1
-wcc_slice,power_mw,63.3929
-wcc_slice,setup_slack_ns,0.004452
-wcc_slice,synth_cells,37018
-wcc_slice,timed_endpoints,80316
-wcc_slice,wire_length_um,792418
+wcc_slice,power_mw,62.9772
+wcc_slice,setup_slack_ns,0.003097
+wcc_slice,synth_cells,36388
+wcc_slice,timed_endpoints,80328
+wcc_slice,wire_length_um,751041
 wcc_top,bench_granules_per_kcycle,969.7
 wcc_top,bench_mbist_cycles,2570
 wcc_top,cell_area_um2,7522.23
