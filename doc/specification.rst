@@ -562,6 +562,13 @@ constraints therefore set 640 ps of external delay (550 + 90) with a minimum of 
 ``clk``, counted from the mean clock arrival at its registers, and its own sign-off configuration holds the same
 budgets. Flat timing across both levels proves the reserve, and the README's table of targets gives its result.
 
+The top sees each slice through its timing views, which carry the slice's 5% derate on their setup and hold arcs,
+as tables over the slew at the pin up to the 320 ps that each input allows. The top counts its own port budgets
+from the mean clock arrival of both levels: its constraints add the slices' registers at the tree's arrival at
+each slice pin, from the register count and mean arrival that the slice's flow writes. The top therefore times a
+path across the slice boundary with the derates and the reference of flat timing, apart from the views'
+interpolation over slew and each tool's own extraction of the wires.
+
 Power grid and IR drop
 ----------------------
 

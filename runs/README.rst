@@ -36,6 +36,9 @@ Run    Netlist                Stage        WNS (ps)  TNS (ps)    Hold   Overflow
 16c    pins, move, skew ECOs  6 extracted  +0.68     0.0         +11.2  0                   0    n/a          slice_16_routed.rst
 17     collector flag, rows   6 extracted  +4.45     0.0         +6.4   0                   0    n/a          slice_17_routed.rst
        clear of grid halo
+18a    tag reset last, VT     6 extracted  +3.05     0.0         +5.1   0                   0    n/a          slice_18_routed.rst
+       with registers
+18     swap, final ECO stage  6 extracted  +3.10     0.0         +4.4   0                   0    n/a          slice_18_routed.rst
 =====  =====================  ===========  ========  ==========  =====  ==================  ===  ===========  ===============================
 
 Area is every placed instance, SRAMs included, over a core of 33,615 um2 (run 01), 35,585 um2 (run 02),
@@ -99,9 +102,12 @@ Run    Netlist                      Stage            WNS (ps)  TNS (ps)    Hold 
 23     final ECO, dry run           no routing       n/a       n/a         n/a    n/a                    n/a  n/a          top_22_final_eco.rst
 24     repeater, neighbours again   stopped by hand  n/a       n/a         n/a    n/a                    2k+  n/a          top_22_final_eco.rst
 25     RTL of 69dec96, 7,611 flops  6 final report   +12.89    0.0         +3.1   0                      0    n/a          top_25_routed.rst
+26     run 25 on derated views      6 final report   +6.15     0.0         +1.5   0                      0    n/a          top_26_views.rst
 =====  ===========================  ===============  ========  ==========  =====  =====================  ===  ===========  ==========================
 
-Top run 25 is read in the flow's final report after its fix-up, the final ECO stage's two passes and the threshold-voltage stage, on slice run 17's final views (hold at FF from the last stage's own extraction; routed, before the fix-up: -95.8 ps and -53.6 ps). Top runs 21 to 23 start from top run 19's final database and run 24 from run 22's first pass; run 22 is read in
+Top run 26 is top run 25's final database with slice run 18's derated views and the port budgets of both levels,
+repaired by the threshold-voltage stage, the final ECO stage and named swaps (top_26_views.rst); its hold is the
+flow's reading at FF after the last swap. Top run 25 is read in the flow's final report after its fix-up, the final ECO stage's two passes and the threshold-voltage stage, on slice run 17's final views (hold at FF from the last stage's own extraction; routed, before the fix-up: -95.8 ps and -53.6 ps). Top runs 21 to 23 start from top run 19's final database and run 24 from run 22's first pass; run 22 is read in
 the flow's final report after the final ECO stage's two passes and the threshold-voltage stage; run 21's count is
 the router's markers when the stage stopped, run 24's when it was stopped by hand, and run 23 was a dry run of the
 stage (``ECO_FINAL_DRY_RUN=1``), which wrote nothing. Top run 18 is read in the flow's final report after its fix-up and threshold-voltage stage; its routed database
