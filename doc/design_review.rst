@@ -88,16 +88,12 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
        116 ps.
      - moderate
      - The slice gets 330 ps, and 90 ps are kept for skew and derate between the levels.
-     - flat timing across both levels (``make checks-flat-timing`` on slice run 17 and top run 25, commit 638b3ae,
-       RTL of 69dec96): every path between registers meets (setup +4.5 ps at SS, hold +3.1 ps at FF), and
-       across the boundary every path but the scan inputs keeps +12.5 ps of setup at SS and +10.2 ps of hold at
-       FF, so the reserve holds. The check fails at test ports
-       only: setup -4.8 ps at SS from ``tst_scan_in[5]`` to a scan input in slice 0, hold -2.9 ps at FF from a
-       collector register to ``tst_scan_out[106]``. The port budgets count from the mean clock arrival, which in
-       the flat design lies among the slices' flops, 13 ps later at SS than the top's own reference register. The
-       top's own timing, on the slice's views, reads the ``tst_scan_in[5]`` path at +48.3 ps, because the views
-       leave out the 5% derate inside the slice (a view written with the derates removed has the same arcs). On
-       slice run 16c and top run 22 (previous RTL) the check passed in every mode at both corners
+     - flat timing across both levels (``make checks-flat-timing`` on slice run 18 and top run 26, commit 0293d32,
+       RTL of 940a655): met in every mode at both corners, setup +3.1 ps at SS and hold +1.3 ps at FF, and across
+       the boundary +12.4 ps of setup at SS (scan inputs) and +1.3 ps of hold at FF, so the reserve holds. The
+       slice's views carry its derates on their setup and hold arcs and the top's budgets count from the mean
+       clock arrival of both levels (specification, section Port budgets), so the top's own timing follows flat
+       timing across the boundary
    * - 10
      - Over 64 blocks one lost cycle gives 969.2 against the minimum of 969.6, and counting from the first
        accepted granule gives about 960.
@@ -111,10 +107,10 @@ is a run of ``make model`` that brings back the rejected rule and must fail, and
      - moderate
      - 280 ps a side is the latest arrival at SS with the late derate, so no sink passes 560 ps. The mean target
        is about 250 ps a side.
-     - clock tree of both levels (``make checks-clock-tree`` on slice run 17 and top run 25, commit 638b3ae,
-       RTL of 69dec96): run, and not met. The slice pins arrive at 201.2 to 215.4 ps, inside their 280 ps, and
-       the latest sink at 594.0 ps at SS, but the slice's flops arrive at 505.2 to 594.0 ps, about 290 to 390 ps
-       after their pin, and the spread over both levels is 120.8 ps at SS and 119.7 ps at FF against 100 ps.
+     - clock tree of both levels (``make checks-clock-tree`` on slice run 18 and top run 26, commit 0293d32,
+       RTL of 940a655): run, and not met. The slice pins arrive at 202.4 to 216.0 ps, inside their 280 ps, and
+       the latest sink at 596.5 ps at SS, but the slice's flops arrive at 506.9 to 596.5 ps, about 290 to 380 ps
+       after their pin, and the spread over both levels is 114.5 ps at SS and 119.7 ps at FF against 100 ps.
        Where the slice's tree spends its time, stage by stage, and what a tree within 280 ps needs is in
        runs/slice_16_tree_stages.rst
    * - 12

@@ -313,4 +313,16 @@ slice checks, slice run 17                             scan, chains, MBIST, pin 
                                                        slack pass; flat timing (test ports), the clock
                                                        tree (spread 120.8 ps) and the four-state reset
                                                        of the netlists fail
+``signoff --only timing``, top run 25 on slice run     setup -10.2 ps at SS (scan inputs), output hold     top_26_views.rst
+17's derated views (36009f3)                           -5.5 ps at FF, 21 slice pins over 320 ps
+``signoff`` whole, slice run 18a (0293d32)             slice FAIL (25 pass): one slew pin, port skew       signoff_15.rst
+                                                       50.3 ps
+``signoff`` whole, slice run 18 (0293d32)              slice PASS (27 pass): setup +3.10 ps, hold +2.69    signoff_15.rst
+                                                       ps, IR 0.49%
+``signoff`` whole, top run 26 with slice run 18        top FAIL (27 pass): electrical, mutants; setup      signoff_15.rst
+(0293d32)                                              +7.7 ps at SS, hold +1.9 ps at FF
+``make checks``, slice run 18 and top run 26           every check passes but the clock tree (spread       signoff_15.rst
+(0293d32)                                              114.5 ps at SS); flat timing +3.1 ps and +1.3 ps
+CI, ``bash .ci/run`` (2f2d8fb)                         every step passed, 23 minutes (1,391 s) beside      this table
+                                                       the top's sign-off run; mutants open on its row
 =====================================================  ==================================================  ==================
