@@ -54,7 +54,7 @@ during placement and writes their order to ``scan_chains.txt`` in its results fo
 into a slice, so a slice chain is closed inside its slice and the top only wires its ends to the top pins.
 
 ===================  ======  ===========================  ==========================================
-Level                Chains  Top pins                     Flops a chain (slice run 17, top run 25)
+Level                Chains  Top pins                     Flops a chain (slice run 18, top run 26)
 ===================  ======  ===========================  ==========================================
 Slice ``s``          16      ``16*s`` to ``16*s + 15``    555 or 556
 Top's own logic      16      96 to 111                    471 to 476
@@ -69,7 +69,7 @@ has the same index on ``tst_scan_in`` and ``tst_scan_out``. On a ``wcc_slice`` a
 ``tst_scan_in[k]`` to ``tst_scan_out[k]`` of the slice.
 
 No chain may hold more than 600 flops, and the stitching scripts stop when a level would need more. At the present
-placements the longest chain holds 553 flops, so a full load takes 553 shift cycles, or 5.53 us at 10 ns. The
+placements the longest chain holds 556 flops, so a full load takes 556 shift cycles, or 5.56 us at 10 ns. The
 generated tables give the length of each chain.
 
 Chain polarity
@@ -211,21 +211,20 @@ Checks and their status
 ===========================================  ==============================  ============================================
 Check                                        Database                        Result
 ===========================================  ==============================  ============================================
-``scripts/chain_report.tcl``, slice          slice run 17, routed            PASS, 16 chains, every one of 8,887 flops on
+``scripts/chain_report.tcl``, slice          slice run 18, routed            PASS, 16 chains, every one of 8,887 flops on
                                                                              exactly one chain
-``scripts/chain_report.tcl``, top            top run 25, routed              PASS, 112 chains, every one of the top's
+``scripts/chain_report.tcl``, top            top run 26, routed              PASS, 112 chains, every one of the top's
                                                                              7,611 flops on exactly one chain
-``scripts/scan_shift_sim.sh``, slice         slice run 17, routed            PASS, 16 chains, longest 556 flops
-``scripts/scan_shift_sim.sh``, top           top run 25 and slice run 17     PASS, 112 chains, longest 556 flops
-``scripts/mbist_netlist_sim.sh``, slice      slice run 17, routed            PASS, 9 SRAMs in 2,566 cycles
-``scripts/mbist_netlist_sim.sh``, top        top run 25 and slice run 17     PASS, 54 SRAMs in 2,570 cycles, result
+``scripts/scan_shift_sim.sh``, slice         slice run 18, routed            PASS, 16 chains, longest 556 flops
+``scripts/scan_shift_sim.sh``, top           top run 26 and slice run 18     PASS, 112 chains, longest 556 flops
+``scripts/mbist_netlist_sim.sh``, slice      slice run 18, routed            PASS, 9 SRAMs in 2,566 cycles
+``scripts/mbist_netlist_sim.sh``, top        top run 26 and slice run 18     PASS, 54 SRAMs in 2,570 cycles, result
                                                                              bits shifted out and checked
-RTL bench ``+test=mbist``                    RTL at commit 69dec96           PASS, 54 SRAMs in 2,570 cycles
+RTL bench ``+test=mbist``                    RTL at commit 940a655           PASS, 54 SRAMs in 2,570 cycles
 ===========================================  ==============================  ============================================
 
-The netlist figures come from ``make checks`` on the routed databases of slice run 17 and top run 25 (commit
-638b3ae), and the chain tables above from the databases that their heading names. Sign-off times the ``scan_shift``
-mode with the trees built: hold in that mode is met at every corner at both levels (sign-off runs 12 and 13, +7.3 ps
-and +3.1 ps at FF). Flat timing across both levels reads -2.9 ps of hold at FF in that mode at ``tst_scan_out[106]``
-(runs/signoff_13.rst). The 10 ns settling of ``tst_scan_en`` rests on the multicycle paths of the
+The netlist figures come from ``make checks`` on the routed databases of slice run 18 and top run 26 (commit
+0293d32), and the chain tables above from the databases that their heading names. Sign-off times the ``scan_shift``
+mode with the trees built: hold in that mode is met at every corner at both levels (sign-off runs 15 and 16, +2.7 ps
+and +1.9 ps at FF), and so is flat timing across both levels (+1.3 ps of hold at FF; runs/signoff_15.rst). The 10 ns settling of ``tst_scan_en`` rests on the multicycle paths of the
 constraints and has no check of its own. No ATPG patterns or fault coverage figures exist for either level.

@@ -325,4 +325,6 @@ slice checks, slice run 17                             scan, chains, MBIST, pin 
 (0293d32)                                              114.5 ps at SS); flat timing +3.1 ps and +1.3 ps
 CI, ``bash .ci/run`` (2f2d8fb)                         every step passed, 23 minutes (1,391 s) beside      this table
                                                        the top's sign-off run; mutants open on its row
+``make checks-selftest`` on slice run 18 (d070451)     every check fails on its bad input, the new         this table
+                                                       register part of the reset check among them
 =====================================================  ==================================================  ==================
