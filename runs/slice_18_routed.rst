@@ -15,7 +15,7 @@ the final ECO stage; the swap names a cell of this placement and runs by hand.
 .. image:: slice_18_routed.png
    :width: 180
 
-The picture shows the routed slice: SRAMs in red, flops in blue, other logic in green, buffers in orange, taps and
+The picture shows run 18's final layout: SRAMs in red, flops in blue, other logic in green, buffers in orange, taps and
 fill in grey.
 
 Stages
