@@ -327,4 +327,6 @@ CI, ``bash .ci/run`` (2f2d8fb)                         every step passed, 23 min
                                                        the top's sign-off run; mutants open on its row
 ``make checks-selftest`` on slice run 18 (d070451)     every check fails on its bad input, the new         this table
                                                        register part of the reset check among them
+CI, ``bash .ci/run`` (fc571a9)                         every step passed, 23 minutes (1,402 s), clean;     this table
+                                                       mutants open on its row
 =====================================================  ==================================================  ==================
