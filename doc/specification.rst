@@ -672,4 +672,7 @@ c2ef170    Top: the in-flight queue entries and the snoop issue register are wri
            blocks ahead against 5). Slice: a QUEUED entry whose last granule arrives from a write that passed T
            before it was queued takes reason filled, since a flush 1 to 3 cycles after the completing port 0 write
            left the block flushed (bench run ``config``).
+940a655    Slice: each tag entry's state and reason take their reset after their next-state logic, on wires kept
+           through synthesis. Synthesis had folded the reset into a gate on entry 0's own state bit, which the gate
+           models leave unknown (four-state reset check on the netlists). Behaviour at the ports is unchanged.
 =========  ===========================================================================================================
