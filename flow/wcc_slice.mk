@@ -17,7 +17,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(SLICE_RTL),SLICE_RTL="$(SLICE_RTL)") \
 	$(if $(RTL_DIR),RTL_DIR="$(RTL_DIR)")
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-eco-fixup slice-pins slice-eco-move slice-eco-skew slice-eco-vt slice-eco-swap slice-eco-final slice-final slice-finish slice-abstract \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-eco-fixup slice-pins slice-eco-move slice-eco-skew slice-eco-vt slice-eco-swap slice-eco-port-clock slice-eco-final slice-final slice-finish slice-abstract \
 	slice-check slice-clean
 
 slice-synth:
@@ -112,15 +112,25 @@ slice-eco-skew:
 	cd $(SLICE_RESULTS) && sha1sum 5_route.odb > eco.sha1
 
 # Named threshold-voltage swaps on 5_route (flow/lib/eco_swap.tcl), with no wire changed: SLICE_SWAPS lists
-# "instance master" pairs of one placement. On slice run 18 the clock-skew stage had made the egress output gate
-# RVT for setup margin into eg_data, and sign-off then read 11 of its port registers 50.3 ps after the mean clock
-# arrival at SS, over the 50 ps that port timing allows; LVT takes them 7.7 ps earlier.
+# "instance master" pairs of one placement, and neither slice-final nor make signoff runs this stage. The default
+# is the swap that the port-clock stage below now finds by query.
 SLICE_SWAPS ?= u_egress.u_out_gate.u_icg ICGx8DC_ASAP7_75t_L
 slice-eco-swap:
 	cd $(SLICE_RESULTS) && test -f 5_route.odb
 	ECO_INPUT=5_route ECO_OUTPUT=5_route ECO_SWAPS="$(SLICE_SWAPS)" $(SLICE_ORFS) run \
 		RUN_SCRIPT=$(SLICE_ROOT)/flow/lib/eco_swap.tcl RUN_LOG_NAME_STEM=5_9_swap
 	grep -q "eco_swap: after the swaps" $(SLICE_WORK)/logs/asap7/wcc_slice/base/5_9_swap.log
+	cd $(SLICE_RESULTS) && sha1sum 5_route.odb > eco.sha1
+
+# Port register clocks within 45 ps of the mean clock arrival at every corner (flow/lib/eco_port_clock.tcl), 10% inside
+# the 50 ps that sign-off allows, by threshold voltage on their leaf clock drivers, with no wire changed. The
+# registers on port paths are found by timing query with the test ports held at 0, as in the functional mode.
+SLICE_PORT_CLOCK_ARGS = ECO_PORT_CLOCK_TARGET=45 ECO_PORT_CLOCK_CASE="tst_scan_mode tst_scan_en tst_mbist_mode"
+slice-eco-port-clock:
+	cd $(SLICE_RESULTS) && test -f 5_route.odb
+	ECO_INPUT=5_route ECO_OUTPUT=5_route $(SLICE_PORT_CLOCK_ARGS) $(SLICE_ORFS) run \
+		RUN_SCRIPT=$(SLICE_ROOT)/flow/lib/eco_port_clock.tcl RUN_LOG_NAME_STEM=5_9_port_clock
+	grep -q "eco_port_clock: after the swaps" $(SLICE_WORK)/logs/asap7/wcc_slice/base/5_9_port_clock.log
 	cd $(SLICE_RESULTS) && sha1sum 5_route.odb > eco.sha1
 
 # The final ECO stage (flow/lib/eco_final.tcl) on 5_route, with only the nets that it touches routed again: hold by
@@ -152,9 +162,10 @@ slice-eco-vt:
 # database, reached +3.2 ps. The clock-skew stage follows the threshold-voltage stage; on slice run 16 it took the
 # last endpoints from -1.6 to +0.7 ps (run 16c). The threshold-voltage stage then runs twice more, with a 3 ps
 # margin and then with the launching registers as well: slice run 18 left the clock-skew stage at -1.9 ps at SS on
-# one path from an LVT register driving 10.6 fF, and two registers made SLVT took it to +3.0 ps. The pin and move
-# stages are not part of it: the pins now come from the position file exactly, and a move names cells of one
-# placement.
+# one path from an LVT register driving 10.6 fF, and two registers made SLVT took it to +3.0 ps. The port-clock
+# stage then brings the port registers' clock back within its target, since the clock-skew stage slows leaf drivers
+# without watching port timing, and the final ECO stage comes last. The pin, move and swap stages are not part of
+# it: the pins now come from the position file exactly, and a move or a named swap names cells of one placement.
 slice-final:
 	$(SLICE_ORFS) $(SLICE_DO)route
 	cd $(SLICE_RESULTS) && cp 5_route.odb 5_route_routed.odb && cp 5_route.sdc 5_route_routed.sdc
@@ -163,6 +174,7 @@ slice-final:
 	$(MAKE) --no-print-directory slice-eco-skew
 	$(MAKE) --no-print-directory slice-eco-vt ECO_VT_PASSES=12 ECO_VT_SETUP_MARGIN=3
 	$(MAKE) --no-print-directory slice-eco-vt ECO_VT_REGISTERS=1 ECO_VT_SETUP_MARGIN=3
+	$(MAKE) --no-print-directory slice-eco-port-clock
 	$(MAKE) --no-print-directory slice-eco-final
 	$(SLICE_ORFS) $(SLICE_DO)finish $(if $(SLICE_DO),do-gds)
 
