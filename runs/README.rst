@@ -39,6 +39,8 @@ Run    Netlist                Stage        WNS (ps)  TNS (ps)    Hold   Overflow
 18a    tag reset last, VT     6 extracted  +3.05     0.0         +5.1   0                   0    n/a          slice_18_routed.rst
        with registers
 18     swap, final ECO stage  6 extracted  +3.10     0.0         +4.4   0                   0    n/a          slice_18_routed.rst
+18     rebuilt, slice-final   6 extracted  +3.10     0.0         +4.4   0                   0    n/a          slice_18_rebuilt.rst
+       (c380a1e), port clock
 =====  =====================  ===========  ========  ==========  =====  ==================  ===  ===========  ===============================
 
 Area is every placed instance, SRAMs included, over a core of 33,615 um2 (run 01), 35,585 um2 (run 02),
@@ -320,7 +322,7 @@ slice checks, slice run 17                             scan, chains, MBIST, pin 
 ``signoff`` whole, slice run 18 (0293d32)              slice PASS (27 pass): setup +3.10 ps, hold +2.69    signoff_15.rst
                                                        ps, IR 0.49%
 ``signoff`` whole, top run 26 with slice run 18        top FAIL (27 pass): electrical, mutants; setup      signoff_15.rst
-(0293d32)                                              +7.7 ps at SS, hold +1.9 ps at FF
+(0293d32)                                              +7.57 ps at SS, hold +1.87 ps at FF
 ``make checks``, slice run 18 and top run 26           every check passes but the clock tree (spread       signoff_15.rst
 (0293d32)                                              114.5 ps at SS); flat timing +3.1 ps and +1.3 ps
 CI, ``bash .ci/run`` (2f2d8fb)                         every step passed, 23 minutes (1,391 s) beside      this table
@@ -329,4 +331,10 @@ CI, ``bash .ci/run`` (2f2d8fb)                         every step passed, 23 min
                                                        register part of the reset check among them
 CI, ``bash .ci/run`` (fc571a9)                         every step passed, 23 minutes (1,402 s), clean;     this table
                                                        mutants open on its row
+``signoff`` whole, slice run 18 rebuilt by             slice PASS (27 pass), every figure of run 15        slice_18_rebuilt.rst
+``slice-final`` (c380a1e)
+``signoff`` whole, top run 26 on the rebuilt slice's   top OPEN (27 pass; electrical, mutants open),       slice_18_rebuilt.rst
+views (c380a1e)                                        every figure of run 16
+``make checks``, slice run 18 as rebuilt and top run   every check passes but the clock tree (spread       slice_18_rebuilt.rst
+26 (c380a1e)                                           114.5 ps at SS); flat timing +3.1 ps and +1.3 ps
 =====================================================  ==================================================  ==================

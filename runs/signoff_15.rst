@@ -40,7 +40,7 @@ Top run 26 (sign-off run 16)
 ===========  ======  =================================================================================
 Check        Result  Figure (sign-off run 13, top run 25 on slice run 17's plain views, in brackets)
 ===========  ======  =================================================================================
-slack        pass    setup +7.7 ps at SS (+12.9), +117.5 ps at TT, +156.9 ps at FF; hold +26.6, +11.7 and
+slack        pass    setup +7.57 ps at SS (+12.9; MBIST mode, +7.7 functional), +117.5 ps at TT, +156.9 ps at FF; hold +26.6, +11.7 and
                      +1.9 ps at SS, TT and FF (+3.1 at FF), on views with the slice's derates and budgets
                      that count from the mean clock arrival of both levels (+20.0 ps at SS, +37.6 ps at TT,
                      +50.0 ps at FF from the reference register)

@@ -10,7 +10,7 @@ ECO_VT_SETUP_MARGIN=3``) and ``make slice-finish`` gave run 18a, which sign-off 
 mended on run 18a's database by ``make slice-eco-swap`` (the egress output gate back to LVT), ``make
 slice-eco-final`` (a repeater on one long wire) and ``make slice-finish``, flow of the commit that added those
 stages; that is run 18, which sign-off run 15 reads. ``slice-final`` now runs the two threshold-voltage passes and
-the final ECO stage; the swap names a cell of this placement and runs by hand.
+the final ECO stage, and its port-clock stage now finds and makes the swap (runs/slice_18_rebuilt.rst).
 
 .. image:: slice_18_routed.png
    :width: 180
