@@ -337,4 +337,6 @@ CI, ``bash .ci/run`` (fc571a9)                         every step passed, 23 min
 views (c380a1e)                                        every figure of run 16
 ``make checks``, slice run 18 as rebuilt and top run   every check passes but the clock tree (spread       slice_18_rebuilt.rst
 26 (c380a1e)                                           114.5 ps at SS); flat timing +3.1 ps and +1.3 ps
+CI, ``bash .ci/run`` (2c16631)                         every step passed, 22 minutes (1,342 s), clean;     this table
+                                                       mutants open on its row
 =====================================================  ==================================================  ==================
