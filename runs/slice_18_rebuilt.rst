@@ -37,6 +37,9 @@ Swap                        ``u_egress.u_out_gate.u_icg`` ICGx8DC_ASAP7_75t_R to
 After the swap              +43.5 ps at SS, +30.2 ps at FF; setup +3.05 ps at SS and hold +5.13 ps at FF, as before
 ==========================  ===================================================================================
 
+The layout is run 18's, so its picture is runs/slice_18_routed.png, drawn from run 18's final database, which
+equals the rebuilt one; the top's is runs/top_26_final.png.
+
 ``make slice-abstract`` on the rebuilt slice wrote the LEF, the three timing views and the clock figures byte for
 byte as run 18's; ``constraints/wcc_top/slice_clock.tcl`` is unchanged.
 

@@ -75,7 +75,7 @@ views) ran at c380a1e and read every figure of runs 15 and 16 again (runs/slice_
 | MBIST | at most 30,000 cycles, pass per SRAM | 2,570 cycles, 54 of 54 pass (RTL); the routed netlists of slice run 18 (9 of 9 in 2,566 cycles) and of the whole design with top run 26 (54 of 54 in 2,570 cycles) | bench `+test=mbist` (940a655); `make checks` on slice run 18 and top run 26 (0293d32 and c380a1e) | met |
 | Bench | every run passes | 12 of 12 on RTL at both levels (RTL of 940a655); gate-level: every run and seed on the netlists of slice run 18 and of top run 26 | `make bench` at 940a655; gatesim in sign-off runs 15 and 17 (slice run 18) and 16 and 18 (top run 26), files of 0293d32 and c380a1e | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels (RTL of 940a655) | sign-off runs 15 and 17 (slice run 18) and 16 and 18 (top run 26), files of 0293d32 and c380a1e | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | RTL of 940a655: slice 29 of 30 and 18 of 20 (sign-off run 15); top 25 of 30 and 18 of 20 (sign-off run 16): the tag's reason register is no longer a memory, so the draw moved, and mutant 28 (egress replay flag of slice 5) survives beside 9, 15, 22 and 23; earlier survivors in runs/bench_05_mutants.rst | sign-off runs 15 and 16 (files of 0293d32) | open at the top (listed in `signoff/pending`) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | RTL of 940a655: slice 29 of 30 and 18 of 20 (sign-off runs 15 and 17); top 25 of 30 and 18 of 20 (sign-off runs 16 and 18): the tag's reason register is no longer a memory, so the draw moved, and mutant 28 (egress replay flag of slice 5) survives beside 9, 15, 22 and 23; earlier survivors in runs/bench_05_mutants.rst | sign-off runs 15 and 16 (files of 0293d32), 17 and 18 (c380a1e) | open at the top (listed in `signoff/pending`) |
 | Slice placed setup at SS | WNS no worse than about -50 ps | +0.48 ps after repair (-153.2 ps before it), ideal clocks | slice run 18 (RTL of 940a655, flow of 0293d32) | met (placement) |
 | Top placed setup at SS | WNS no worse than about -50 ps | +0.46 ps after repair, ideal clocks, on the views of slice run 17's tree step | top run 25 (RTL of 69dec96, flow of 0aeb8ea) | met (placement) |
 | Slice outline and utilization | rectangle, pins north, 53% at start | 96.768 x 351 um, 53.1% at start, 61% routed; rows cut 2.16 um from each SRAM (the SRAM grid halo is 2.0 um) | slice run 05 (c582c28), slice run 14 (4e5244c), slice run 17 (1b3a10f) | met |
