@@ -339,4 +339,8 @@ views (c380a1e)                                        every figure of run 16
 26 (c380a1e)                                           114.5 ps at SS); flat timing +3.1 ps and +1.3 ps
 CI, ``bash .ci/run`` (2c16631)                         every step passed, 22 minutes (1,342 s), clean;     this table
                                                        mutants open on its row
+Bench, writes into a reset, RTL of 940a655             ``+test=reset`` snoops the blocks of the last       bench_06_reset_stamp.rst
+                                                       writes before a reset; passes, and fails with the
+                                                       reset of ``stamp_valid`` removed; top mutants 25
+                                                       of 30 as before
 =====================================================  ==================================================  ==================

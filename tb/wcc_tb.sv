@@ -258,6 +258,7 @@ module wcc_tb #(
   int             eg_hold_after = 0;
   int unsigned    pattern_tag = 1;
   int             snoop_tag = 1;
+  bit             withdraw_writes = 1'b0;
 
   // Scoreboard
   block_state    blocks [logic [29:0]];
@@ -1065,6 +1066,21 @@ module wcc_tb #(
 
   task automatic drive_writes();
     bit show;
+    // The agent shares the reset, so a test may withdraw every write that it offers once the reset has taken the
+    // ports (after edge 2 of the specification's section Reset)
+    if (withdraw_writes) begin
+      withdraw_writes = 1'b0;
+      if (reset_low <= QUIET_EDGE) begin
+        fail("bench: writes withdrawn while the ports can still accept them");
+      end
+      /* verilator unroll_disable */
+      for (int p = 0; p < 2; p++) begin
+        write_queue[p].delete();
+        gap_loaded[p] = 1'b0;
+        wr_valid[p] <= 1'b0;
+      end
+      return;
+    end
     /* verilator unroll_disable */
     for (int p = 0; p < 2; p++) begin
       if (wr_valid[p] && wr_ready[p]) begin
@@ -3597,6 +3613,59 @@ module wcc_tb #(
     rst_n <= 1'b1;
   endtask
 
+  // Writes on both ports every cycle into a reset, then none; snoop the blocks of the last writes accepted
+  task automatic stream_into_reset(logic [29:0] start);
+    localparam int STREAM_WRITES = 24;
+    localparam int SNOOPED = 4;
+    int waited;
+    int taken [2];
+    longint edge0;
+    wait_quiet(50);
+    wait_ready();
+    valid_percent[0] = 100;
+    valid_percent[1] = 100;
+    /* verilator unroll_disable */
+    for (int i = 0; i < STREAM_WRITES; i++) begin
+      put(0, start + 30'(2 * i), 0, ALL_BYTES);
+      put(1, start + 30'(2 * i + 1), 0, ALL_BYTES);
+    end
+    waited = 0;
+    while ((write_queue[0].size() > STREAM_WRITES / 2 || write_queue[1].size() > STREAM_WRITES / 2) &&
+           waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    rst_n <= 1'b0;
+    wait_cycles(QUIET_EDGE + 1);
+    // reset_low counts the edges that sampled rst_n low, the first of them edge 0
+    edge0 = cycle - longint'(reset_low) + 1;
+    /* verilator unroll_disable */
+    for (int p = 0; p < 2; p++) begin
+      taken[p] = STREAM_WRITES - write_queue[p].size();
+      note($sformatf("reset: port %0d accepted %0d of %0d writes, the last at edge %0d of the reset", p, taken[p],
+                     STREAM_WRITES, int'(accept_last[p] - edge0)));
+      // The ports take writes up to edge 2, and with both writing they take turns; a port that stopped earlier
+      // would leave nothing in flight for the reset to drop
+      if (accept_last[p] < edge0 + 1) begin
+        fail($sformatf("reset: port %0d accepted no write at edge 1 or 2 of the reset", p));
+      end
+    end
+    withdraw_writes = 1'b1;
+    wait_cycles(RESET_CYCLES - QUIET_EDGE - 1);
+    rst_n <= 1'b1;
+    wait_ready();
+    /* verilator unroll_disable */
+    for (int k = 0; k < SNOOPED; k++) begin
+      /* verilator unroll_disable */
+      for (int p = 0; p < 2; p++) begin
+        if (taken[p] - 1 - k >= 0) begin
+          expect_snoop(start + 30'(2 * (taken[p] - 1 - k) + p), 1'b0,
+                       $sformatf("the write on port %0d taken %0d before the last ahead of the reset", p, k));
+        end
+      end
+    end
+  endtask
+
   task automatic test_reset();
     localparam int HOLD_POINTS = 12;
     logic [29:0] base;
@@ -3674,6 +3743,14 @@ module wcc_tb #(
     wait_cycles(3);
     reset_now("with a snoop in flight", base + 30'h130);
     check_first_writes(base + 30'h130);
+
+    // Writes at full rate on both ports until the reset takes them, and none after it. The reset drops every write
+    // in flight (specification, section Reset), so a snoop of any of their blocks after it misses at the exact
+    // latency of section Snoop. The in-flight table holds a snoop while it counts a write to the snoop's block, so
+    // a count left from before the reset would hold it until a later write passed stage T, and with no writes after
+    // the reset the bench's wait for the answer runs out.
+    note("reset: writes on both ports at full rate until the reset takes the ports, then snoops of their blocks");
+    stream_into_reset(base + 30'h4000);
 
     // Review finding 12: reset while a slice's block waits under back pressure around its last beat and header.
     // The hold point sweeps over the beats that the collector and the port can hold, so that in every slice the

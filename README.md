@@ -63,7 +63,8 @@ a report, a review finding or a failing test.
 
 The figures below come from the commits and runs named beside them (run records are in [runs/](runs/README.rst)).
 Sign-off run 15 ran on slice run 18 and sign-off run 16 on top run 26 beside it, both on the RTL of 940a655 and
-the files of 0293d32 (constraints, views' flow and bench unchanged since); runs/signoff_15.rst gives both sign-off
+the files of 0293d32 (constraints and views' flow unchanged since; the bench has one more reset step since, which
+their gate-level runs predate, runs/bench_06_reset_stamp.rst); runs/signoff_15.rst gives both sign-off
 runs' checks. Sign-off runs 17 (slice run 18 as `make slice-final` rebuilt it) and 18 (top run 26 on that slice's
 views) ran at c380a1e and read every figure of runs 15 and 16 again (runs/slice_18_rebuilt.rst).
 
@@ -73,9 +74,9 @@ views) ran at c380a1e and read every figure of runs 15 and 16 again (runs/slice_
 | Throughput | at least 969.6 granules per 1000 cycles | 969.7 | bench `+test=workload`, RTL of 940a655 | met (RTL) |
 | Snoop priority at egress | a snooped block leaves after at most `NUM_SLICES - 1` blocks that started before the hit; at most `NUM_SLICES` unsnooped blocks before the last snooped one | six slices: 1 to 3 blocks ahead, and 6 unsnooped (at the bound); eight slices: 1 to 4, and 8; the RTL of 57f3f1f failed with 9 of 15 and 14 | bench `+test=snoop_order` and `make bench-8`, RTL of 69dec96 (`+test=snoop_order` passes on 940a655) | met (RTL) |
 | MBIST | at most 30,000 cycles, pass per SRAM | 2,570 cycles, 54 of 54 pass (RTL); the routed netlists of slice run 18 (9 of 9 in 2,566 cycles) and of the whole design with top run 26 (54 of 54 in 2,570 cycles) | bench `+test=mbist` (940a655); `make checks` on slice run 18 and top run 26 (0293d32 and c380a1e) | met |
-| Bench | every run passes | 12 of 12 on RTL at both levels (RTL of 940a655); gate-level: every run and seed on the netlists of slice run 18 and of top run 26 | `make bench` at 940a655; gatesim in sign-off runs 15 and 17 (slice run 18) and 16 and 18 (top run 26), files of 0293d32 and c380a1e | met |
+| Bench | every run passes | 12 of 12 on RTL at both levels (RTL of 940a655), with the reset step of runs/bench_06_reset_stamp.rst; gate-level: every run and seed on the netlists of slice run 18 and of top run 26, on the bench before that step | `make bench` and CI's bench steps with that step; gatesim in sign-off runs 15 and 17 (slice run 18) and 16 and 18 (top run 26), files of 0293d32 and c380a1e | met |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels (RTL of 940a655) | sign-off runs 15 and 17 (slice run 18) and 16 and 18 (top run 26), files of 0293d32 and c380a1e | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | RTL of 940a655: slice 29 of 30 and 18 of 20 (sign-off runs 15 and 17); top 25 of 30 and 18 of 20 (sign-off runs 16 and 18): the tag's reason register is no longer a memory, so the draw moved, and mutant 28 (egress replay flag of slice 5) survives beside 9, 15, 22 and 23; earlier survivors in runs/bench_05_mutants.rst | sign-off runs 15 and 16 (files of 0293d32), 17 and 18 (c380a1e) | open at the top (listed in `signoff/pending`) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | RTL of 940a655: slice 29 of 30 and 18 of 20 (sign-off runs 15 and 17); top 25 of 30 and 18 of 20 (sign-off runs 16 and 18): the tag's reason register is no longer a memory, so the draw moved, and mutant 28 (egress replay flag of slice 5) survives beside 9, 15, 22 and 23; earlier survivors in runs/bench_05_mutants.rst; the bench with the reset step of runs/bench_06_reset_stamp.rst reads the same top figures and survivors | sign-off runs 15 and 16 (files of 0293d32), 17 and 18 (c380a1e); CI's top mutants step on the bench with that step | open at the top (listed in `signoff/pending`) |
 | Slice placed setup at SS | WNS no worse than about -50 ps | +0.48 ps after repair (-153.2 ps before it), ideal clocks | slice run 18 (RTL of 940a655, flow of 0293d32) | met (placement) |
 | Top placed setup at SS | WNS no worse than about -50 ps | +0.46 ps after repair, ideal clocks, on the views of slice run 17's tree step | top run 25 (RTL of 69dec96, flow of 0aeb8ea) | met (placement) |
 | Slice outline and utilization | rectangle, pins north, 53% at start | 96.768 x 351 um, 53.1% at start, 61% routed; rows cut 2.16 um from each SRAM (the SRAM grid halo is 2.0 um) | slice run 05 (c582c28), slice run 14 (4e5244c), slice run 17 (1b3a10f) | met |
