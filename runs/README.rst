@@ -343,4 +343,6 @@ Bench, writes into a reset, RTL of 940a655             ``+test=reset`` snoops th
                                                        writes before a reset; passes, and fails with the
                                                        reset of ``stamp_valid`` removed; top mutants 25
                                                        of 30 as before
+CI, ``bash .ci/run`` (afb4528)                         every step passed, 29 minutes (1,727 s), clean;     this table
+                                                       mutants open on its row
 =====================================================  ==================================================  ==================
