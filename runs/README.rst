@@ -345,4 +345,6 @@ Bench, writes into a reset, RTL of 940a655             ``+test=reset`` snoops th
                                                        of 30 as before
 CI, ``bash .ci/run`` (afb4528)                         every step passed, 29 minutes (1,727 s), clean;     this table
                                                        mutants open on its row
+CI, ``bash .ci/run`` (9c1a550), same machine           every step passed, 26 minutes (1,556 s), clean;     this table
+                                                       run to compare with afb4528 on this machine
 =====================================================  ==================================================  ==================

@@ -49,6 +49,9 @@ inputs that flat timing had failed. The four-state reset simulation of the final
 every control output known, and now also checks that every register with a synchronous set or reset that the RTL
 has known at the end of reset is known in the netlists (`scripts/reset_sim.sh`).
 
+CI is over its time aim: `bash .ci/run` took 29 minutes at afb4528 on this machine against about 20, and 26
+minutes at 9c1a550 on the same machine (22 minutes at 2c16631 on the machine before).
+
 Known weaknesses: at eight slices the bench's `backpressure` run fails (no write accepted within 40,000 cycles). The
 top's slot allocator closes both ports while fewer than six slots are free, a reserve sized for the writes that six
 slices can buffer, and eight slices can buffer more, so `make bench-8` runs `snoop_order` and `evict` only. Slice
@@ -56,7 +59,10 @@ mutants 0, 20, 98, 108 and 110 and top mutants 9, 15, 22 and 23 (24 of the earli
 for each in runs/bench_05_mutants.rst; top mutant 28 is new and open. The final ECO stage takes the non-default
 rules off every net before it routes touched nets; on slice run 18 that left 14 clock nets without their rule, and
 the slice's mean clock arrival read 11.7 ps later at SS afterwards (cause not traced). Top run 26 carries hand
-swaps of one placement (runs/top_26_views.rst), and `make signoff` from scratch would lay the top out anew.
+swaps of one placement (runs/top_26_views.rst), and `make signoff` from scratch would lay the top out anew. The
+four-state reset simulation of the RTL cannot show a register that lost its reset and keeps its value through the
+pulse: while the reset pipeline powers up unknown, an `if` on the reset takes its else branch and loads a known
+value. For the top's `stamp_valid`, `+test=reset` shows such a fault (runs/bench_06_reset_stamp.rst).
 
 The RTL is frozen at c46334d (specification, section RTL freeze). After the freeze an RTL change needs a reason from
 a report, a review finding or a failing test.
@@ -74,9 +80,9 @@ views) ran at c380a1e and read every figure of runs 15 and 16 again (runs/slice_
 | Throughput | at least 969.6 granules per 1000 cycles | 969.7 | bench `+test=workload`, RTL of 940a655 | met (RTL) |
 | Snoop priority at egress | a snooped block leaves after at most `NUM_SLICES - 1` blocks that started before the hit; at most `NUM_SLICES` unsnooped blocks before the last snooped one | six slices: 1 to 3 blocks ahead, and 6 unsnooped (at the bound); eight slices: 1 to 4, and 8; the RTL of 57f3f1f failed with 9 of 15 and 14 | bench `+test=snoop_order` and `make bench-8`, RTL of 69dec96 (`+test=snoop_order` passes on 940a655) | met (RTL) |
 | MBIST | at most 30,000 cycles, pass per SRAM | 2,570 cycles, 54 of 54 pass (RTL); the routed netlists of slice run 18 (9 of 9 in 2,566 cycles) and of the whole design with top run 26 (54 of 54 in 2,570 cycles) | bench `+test=mbist` (940a655); `make checks` on slice run 18 and top run 26 (0293d32 and c380a1e) | met |
-| Bench | every run passes | 12 of 12 on RTL at both levels (RTL of 940a655), with the reset step of runs/bench_06_reset_stamp.rst; gate-level: every run and seed on the netlists of slice run 18 and of top run 26, on the bench before that step | `make bench` and CI's bench steps with that step; gatesim in sign-off runs 15 and 17 (slice run 18) and 16 and 18 (top run 26), files of 0293d32 and c380a1e | met |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels (RTL of 940a655) | sign-off runs 15 and 17 (slice run 18) and 16 and 18 (top run 26), files of 0293d32 and c380a1e | met |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | RTL of 940a655: slice 29 of 30 and 18 of 20 (sign-off runs 15 and 17); top 25 of 30 and 18 of 20 (sign-off runs 16 and 18): the tag's reason register is no longer a memory, so the draw moved, and mutant 28 (egress replay flag of slice 5) survives beside 9, 15, 22 and 23; earlier survivors in runs/bench_05_mutants.rst; the bench with the reset step of runs/bench_06_reset_stamp.rst reads the same top figures and survivors | sign-off runs 15 and 16 (files of 0293d32), 17 and 18 (c380a1e); CI's top mutants step on the bench with that step | open at the top (listed in `signoff/pending`) |
+| Bench | every run passes | 12 of 12 on RTL at both levels (RTL of 940a655), with the reset step of runs/bench_06_reset_stamp.rst; gate-level: every run and seed on the netlists of slice run 18 and of top run 26, on the bench before that step | `make bench` and `bash .ci/run` (bench at both levels) at afb4528; gatesim in sign-off runs 15 and 17 (slice run 18) and 16 and 18 (top run 26), files of 0293d32 and c380a1e | met |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels (RTL of 940a655; slice 503 of 503 lines and 224 of 224 branches, top 885 of 885 and 370 of 370 at afb4528) | sign-off runs 15 and 17 (slice run 18) and 16 and 18 (top run 26), files of 0293d32 and c380a1e; the coverage steps of `bash .ci/run` at afb4528 | met |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | RTL of 940a655: slice 29 of 30 and 18 of 20 (sign-off runs 15 and 17); top 25 of 30 and 18 of 20 (sign-off runs 16 and 18): the tag's reason register is no longer a memory, so the draw moved, and mutant 28 (egress replay flag of slice 5) survives beside 9, 15, 22 and 23; earlier survivors in runs/bench_05_mutants.rst; the bench with the reset step of runs/bench_06_reset_stamp.rst reads the same top figures and survivors | sign-off runs 15 and 16 (files of 0293d32), 17 and 18 (c380a1e); the top's mutants step of `bash .ci/run` at afb4528 | open at the top (listed in `signoff/pending`) |
 | Slice placed setup at SS | WNS no worse than about -50 ps | +0.48 ps after repair (-153.2 ps before it), ideal clocks | slice run 18 (RTL of 940a655, flow of 0293d32) | met (placement) |
 | Top placed setup at SS | WNS no worse than about -50 ps | +0.46 ps after repair, ideal clocks, on the views of slice run 17's tree step | top run 25 (RTL of 69dec96, flow of 0aeb8ea) | met (placement) |
 | Slice outline and utilization | rectangle, pins north, 53% at start | 96.768 x 351 um, 53.1% at start, 61% routed; rows cut 2.16 um from each SRAM (the SRAM grid halo is 2.0 um) | slice run 05 (c582c28), slice run 14 (4e5244c), slice run 17 (1b3a10f) | met |
@@ -94,7 +100,7 @@ views) ran at c380a1e and read every figure of runs 15 and 16 again (runs/slice_
 | Routing, DRC, LVS, antennas, macro views | clean; the layout holds the macro views it was made with | slice run 18 and top run 26: 0 router violations, signoff routing, LVS (metal traced to pins, the kit has no LVS deck), DRC (on the windows that the command draws) and macros pass (sign-off run 16: drc on 665 windows with no marker in a judged rule); no router V1 cut within 30 nm of a pin's own V1 cut (40,386 and 30,904 pin cuts); the kit has no antenna rules | sign-off runs 15 to 18 (files of 0293d32 and c380a1e); `make checks-pin-vias-slice checks-pin-vias-top` (0293d32 and c380a1e) | met |
 | Gate-level bench and netlist against RTL | bench passes on the netlists; final netlist matches the RTL | slice run 18 and top run 26: gatesim, equiv and rtl pass (slice rtl 6 of 6, top 7 of 7) | sign-off runs 15 and 17 (slice run 18) and 16 and 18 (top run 26), files of 0293d32 and c380a1e | met |
 | Repair after routing | routed timing repaired by scripted stages | the router's database gets a fix-up, the threshold-voltage stage (`flow/lib/eco_vt.tcl`, at the slice also with the launching registers), the clock-skew stage and the port-clock stage (slice) and the final ECO stage (`flow/lib/eco_final.tcl`); named swaps (`flow/lib/eco_swap.tcl`) serve one placement. Slice run 18 as `slice-final` builds it at c380a1e: routed -87.0 ps, fix-up -86.0, threshold voltage -35.5, skew -1.9, threshold voltage with registers +3.0, port clock (egress output gate LVT, port registers +50.3 to +43.5 ps from the mean) +3.05, final ECO stage +3.10 ps at SS. Top run 26 (from top run 25's final layout, `make top-eco-views` and by hand, runs/top_26_views.rst): threshold voltage -9.8 to -0.5 ps, final ECO stage with every net routed again -4.77 ps and -0.57 ps at FF, then on slice run 18's views +6.15 ps and -1.43 ps, two registers RVT, four buffers RVT: +6.15 ps at SS and +1.54 ps at FF | slice run 18 (flow of 7c3990f and 0293d32; rebuilt byte for byte by `slice-final` at c380a1e, runs/slice_18_rebuilt.rst), top run 26 (flow of 0293d32; runs/slice_18_routed.rst, runs/top_26_views.rst) | met (slack); three pins open at the top |
-| CI time | the README's test command from a clean clone in about 20 minutes | 22 minutes (1,342 s) at 2c16631 and 23 minutes (1,402 s) at fc571a9 with nothing else running, and 23 minutes (1,391 s) at 2f2d8fb beside the top's sign-off run; every step passed (clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only), the top's mutants step open on its pending row | `bash .ci/run` at 2c16631, fc571a9 and 2f2d8fb | met |
+| CI time | the README's test command from a clean clone in about 20 minutes | 29 minutes (1,727 s) at afb4528 with nothing else running; on the same machine 26 minutes (1,556 s) at 9c1a550, which took 22 minutes (1,342 s) at 2c16631 on the machine before; every step passed (clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only), the top's mutants step open on its pending row | `bash .ci/run` at afb4528 and 9c1a550 (this machine) and 2c16631 | not met: 29 minutes against about 20; the cause of the longer run on this machine was not traced |
 | Sign-off | `SIGNOFF PASS` at both levels | slice run 18 `SIGNOFF PASS` (27 checks), also as `make slice-final` builds it from a clean checkout; top run 26: 27 passed, electrical and mutants not (`SIGNOFF FAIL` at run 16, `SIGNOFF OPEN` at run 18 on their rows in `signoff/pending`); `make signoff` also needs every project check, and the clock tree fails; top run 26 carries hand swaps of one placement, so `make signoff` from scratch would lay the top out anew | sign-off runs 15 and 17 (slice run 18; runs/signoff_15.rst, runs/slice_18_rebuilt.rst), sign-off runs 16 and 18 (top run 26); `make checks` (0293d32 and c380a1e) | met at the slice; open at the top and as a whole |
 
 The protocol models pass: the message model explores 10.1 million states and the pipeline model, which follows the
