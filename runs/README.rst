@@ -347,4 +347,6 @@ CI, ``bash .ci/run`` (afb4528)                         every step passed, 29 min
                                                        mutants open on its row
 CI, ``bash .ci/run`` (9c1a550), same machine           every step passed, 26 minutes (1,556 s), clean;     this table
                                                        run to compare with afb4528 on this machine
+CI, ``bash .ci/run`` (5ec740e)                         every step passed, 27 minutes (1,612 s), clean;     this table
+                                                       mutants open on its row
 =====================================================  ==================================================  ==================

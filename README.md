@@ -49,8 +49,8 @@ inputs that flat timing had failed. The four-state reset simulation of the final
 every control output known, and now also checks that every register with a synchronous set or reset that the RTL
 has known at the end of reset is known in the netlists (`scripts/reset_sim.sh`).
 
-CI is over its time aim: `bash .ci/run` took 29 minutes at afb4528 on this machine against about 20, and 26
-minutes at 9c1a550 on the same machine (22 minutes at 2c16631 on the machine before).
+CI is over its time aim: `bash .ci/run` took 29 and 27 minutes at afb4528 and 5ec740e on this machine against
+about 20, and 26 minutes at 9c1a550 on the same machine (22 minutes at 2c16631 on the machine before).
 
 Known weaknesses: at eight slices the bench's `backpressure` run fails (no write accepted within 40,000 cycles). The
 top's slot allocator closes both ports while fewer than six slots are free, a reserve sized for the writes that six
@@ -100,7 +100,7 @@ views) ran at c380a1e and read every figure of runs 15 and 16 again (runs/slice_
 | Routing, DRC, LVS, antennas, macro views | clean; the layout holds the macro views it was made with | slice run 18 and top run 26: 0 router violations, signoff routing, LVS (metal traced to pins, the kit has no LVS deck), DRC (on the windows that the command draws) and macros pass (sign-off run 16: drc on 665 windows with no marker in a judged rule); no router V1 cut within 30 nm of a pin's own V1 cut (40,386 and 30,904 pin cuts); the kit has no antenna rules | sign-off runs 15 to 18 (files of 0293d32 and c380a1e); `make checks-pin-vias-slice checks-pin-vias-top` (0293d32 and c380a1e) | met |
 | Gate-level bench and netlist against RTL | bench passes on the netlists; final netlist matches the RTL | slice run 18 and top run 26: gatesim, equiv and rtl pass (slice rtl 6 of 6, top 7 of 7) | sign-off runs 15 and 17 (slice run 18) and 16 and 18 (top run 26), files of 0293d32 and c380a1e | met |
 | Repair after routing | routed timing repaired by scripted stages | the router's database gets a fix-up, the threshold-voltage stage (`flow/lib/eco_vt.tcl`, at the slice also with the launching registers), the clock-skew stage and the port-clock stage (slice) and the final ECO stage (`flow/lib/eco_final.tcl`); named swaps (`flow/lib/eco_swap.tcl`) serve one placement. Slice run 18 as `slice-final` builds it at c380a1e: routed -87.0 ps, fix-up -86.0, threshold voltage -35.5, skew -1.9, threshold voltage with registers +3.0, port clock (egress output gate LVT, port registers +50.3 to +43.5 ps from the mean) +3.05, final ECO stage +3.10 ps at SS. Top run 26 (from top run 25's final layout, `make top-eco-views` and by hand, runs/top_26_views.rst): threshold voltage -9.8 to -0.5 ps, final ECO stage with every net routed again -4.77 ps and -0.57 ps at FF, then on slice run 18's views +6.15 ps and -1.43 ps, two registers RVT, four buffers RVT: +6.15 ps at SS and +1.54 ps at FF | slice run 18 (flow of 7c3990f and 0293d32; rebuilt byte for byte by `slice-final` at c380a1e, runs/slice_18_rebuilt.rst), top run 26 (flow of 0293d32; runs/slice_18_routed.rst, runs/top_26_views.rst) | met (slack); three pins open at the top |
-| CI time | the README's test command from a clean clone in about 20 minutes | 29 minutes (1,727 s) at afb4528 with nothing else running; on the same machine 26 minutes (1,556 s) at 9c1a550, which took 22 minutes (1,342 s) at 2c16631 on the machine before; every step passed (clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only), the top's mutants step open on its pending row | `bash .ci/run` at afb4528 and 9c1a550 (this machine) and 2c16631 | not met: 29 minutes against about 20; the cause of the longer run on this machine was not traced |
+| CI time | the README's test command from a clean clone in about 20 minutes | 29 minutes (1,727 s) at afb4528 and 27 minutes (1,612 s) at 5ec740e (the same bench and checks), each with nothing else running; on the same machine 26 minutes (1,556 s) at 9c1a550, which took 22 minutes (1,342 s) at 2c16631 on the machine before; every step passed (clean clone, empty HOME, an environment of PATH, HOME and FLOW_HOME only), the top's mutants step open on its pending row | `bash .ci/run` at afb4528, 5ec740e and 9c1a550 (this machine) and 2c16631 | not met: 27 to 29 minutes against about 20; the cause of the longer run on this machine was not traced |
 | Sign-off | `SIGNOFF PASS` at both levels | slice run 18 `SIGNOFF PASS` (27 checks), also as `make slice-final` builds it from a clean checkout; top run 26: 27 passed, electrical and mutants not (`SIGNOFF FAIL` at run 16, `SIGNOFF OPEN` at run 18 on their rows in `signoff/pending`); `make signoff` also needs every project check, and the clock tree fails; top run 26 carries hand swaps of one placement, so `make signoff` from scratch would lay the top out anew | sign-off runs 15 and 17 (slice run 18; runs/signoff_15.rst, runs/slice_18_rebuilt.rst), sign-off runs 16 and 18 (top run 26); `make checks` (0293d32 and c380a1e) | met at the slice; open at the top and as a whole |
 
 The protocol models pass: the message model explores 10.1 million states and the pipeline model, which follows the
@@ -116,7 +116,7 @@ with `read_slang`, OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, ru
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` runs; 29 minutes (1,727 s) from a clean clone with an empty HOME at afb4528, the checks on RTL beside the slice's placement): locked limits, reference model tests, the four-state reset simulation, the eight-slice snoop order and evict runs, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
+| `make ci` | the test command (what `.ci/run` runs; 27 minutes (1,612 s) from a clean clone with an empty HOME at 5ec740e, the checks on RTL beside the slice's placement): locked limits, reference model tests, the four-state reset simulation, the eight-slice snoop order and evict runs, design description and bench on RTL at both levels, line and branch coverage at both levels, mutants, the slice through placement with its floorplan check, the slice's views, the top's synthesis, and `signoff --early` at both levels |
 | `make bench`, `make bench-8` | builds the testbench with Verilator and runs its twelve runs; `bench-8` builds it for eight slices and runs the snoop order and evict runs there |
 | `make model-test` | the Python reference model's tests |
 | `make model` | the two Murphi protocol models (outside CI) |
